@@ -1,0 +1,40 @@
+{
+  "top": "tni",
+  "files": [
+    "rtl/tni_pkg.sv",
+    "rtl/tni_sram_256x32.sv",
+    "rtl/tni_sram_256x64.sv",
+    "rtl/tni_sram_256x128.sv",
+    "rtl/tni_rf_128x64.sv",
+    "rtl/tni_clock_gate.sv",
+    "rtl/tni_reset_sync.sv",
+    "rtl/tni_clk_rst.sv",
+    "rtl/tni_regs.sv",
+    "rtl/tni_re_in.sv",
+    "rtl/tni_pilot.sv",
+    "rtl/tni_corr.sv",
+    "rtl/tni_engine.sv",
+    "rtl/tni_accum.sv",
+    "rtl/tni_rank.sv",
+    "rtl/tni_res_out.sv",
+    "rtl/tni.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.952, "target_ns": 0.952}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "tni_tb",
+    "files": ["tb/tni_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tni_model.py",
+  "macros": ["fakeram7_256x32", "fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "engine_cycles_per_tile", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,141 @@
+Poggibonsix-TNI interface
+=========================
+
+This document gives what is seen at the ports and registers of ``tni``,
+fully enough to verify the block from. The function behind it is in the
+specification (``doc/spec.rst``).
+
+Ports
+-----
+
+=========================  ====  ======  =========  ====================================================
+port                       dir   width   clock      function
+=========================  ====  ======  =========  ====================================================
+``clk``                    in    1                  1.05 GHz, south-west corner
+``rst_n``                  in    1       async      hard reset, active low
+``s_axis_re_tdata``        in    64      clk        RE0 I [15:0], Q [31:16], RE1 I [47:32], Q [63:48]
+``s_axis_re_tvalid``       in    1       clk
+``s_axis_re_tready``       out   1       clk        registered
+``s_axis_re_tlast``        in    1       clk        32nd beat of a tile
+``s_axis_re_tuser``        in    1       clk        first beat of a window
+``m_axis_res_tdata``       out   64      clk        result beats (specification, result stream)
+``m_axis_res_tvalid``      out   1       clk        registered
+``m_axis_res_tready``      in    1       clk
+``m_axis_res_tlast``       out   1       clk        last beat of a window's packet
+``s_axil_awaddr``          in    12      ctl_clk
+``s_axil_awvalid``         in    1       ctl_clk
+``s_axil_awready``         out   1       ctl_clk    registered
+``s_axil_wdata``           in    32      ctl_clk
+``s_axil_wstrb``           in    4       ctl_clk
+``s_axil_wvalid``          in    1       ctl_clk
+``s_axil_wready``          out   1       ctl_clk    registered
+``s_axil_bresp``           out   2       ctl_clk
+``s_axil_bvalid``          out   1       ctl_clk    registered
+``s_axil_bready``          in    1       ctl_clk
+``s_axil_araddr``          in    12      ctl_clk
+``s_axil_arvalid``         in    1       ctl_clk
+``s_axil_arready``         out   1       ctl_clk    registered
+``s_axil_rdata``           out   32      ctl_clk
+``s_axil_rresp``           out   2       ctl_clk
+``s_axil_rvalid``          out   1       ctl_clk    registered
+``s_axil_rready``          in    1       ctl_clk
+``ctl_phase``              out   1       clk        high in the clk cycle that ends on a ctl_clk rise
+``scan_en``                in    1                  scan shift enable
+``test_mode``              in    1                  test mode: bypasses the reset synchronizer, opens the divider
+``scan_in``                in    16                 scan chain inputs
+``scan_out``               out   16                 scan chain outputs (driven 0 in the RTL)
+=========================  ====  ======  =========  ====================================================
+
+The streams carry no combinational path from an input to an output. Every
+ready and valid output comes from a register, gated only by its domain's
+reset. Input and output budgets at the SoC's side: 400 ps for the RE stream,
+500 ps for the result stream and ``ctl_phase``, 800 ps for AXI4-Lite, each
+counted from the mean clock arrival at the block's registers.
+
+In functional mode ``scan_en`` and ``test_mode`` must be 0.
+
+RE stream
+~~~~~~~~~
+
+A beat is taken when ``tvalid`` and ``tready`` are both high. ``tready`` is
+low during either reset, while the input buffer is full, and while the next
+beat would start a window (the input is seeking, or the previous window is
+complete) and the window queue is full. ``tready`` may be high with
+``tvalid`` low. Beats dropped while seeking are taken (``tready`` high) and
+discarded.
+
+Result stream
+~~~~~~~~~~~~~
+
+``tvalid`` stays high and ``tdata`` and ``tlast`` stay unchanged until the beat
+is taken, soft reset included. ``tvalid`` falls at once on a hard reset.
+
+AXI4-Lite
+~~~~~~~~~
+
+At most one write and one read are in progress. A write is accepted when both
+``awvalid`` and ``wvalid`` are high; ``awready`` and ``wready`` then rise
+together for one cycle, and ``bvalid`` follows. No further write is accepted
+until ``bvalid`` has been taken. Reads alike, with ``arready`` and then
+``rvalid``. ``wstrb`` selects the bytes written. Addresses are byte addresses
+of 32-bit registers; bits [1:0] are ignored. An address with no register
+returns ``SLVERR`` (``2'b10``) and reads as 0; every other access returns
+``OKAY``.
+
+When a read and a write of the same register are accepted on the same
+``ctl_clk`` edge, the read returns the value from before the write.
+
+Registers
+---------
+
+==========  ================  ======  =======================================================================
+address     name              access  fields
+==========  ================  ======  =======================================================================
+0x000       ``ID``            RO      ``[31:0]`` 0x544E4901
+0x004       ``CTRL``          WO      ``[0] COMMIT``, ``[1] SOFT_RESET``: write 1 to act; reads as 0
+0x008       ``STATUS``        RW1C    ``[0] FRAMING``, ``[1] ABORTED`` (sticky, write 1 to clear);
+                                      ``[8] QUEUE_FULL``, ``[9] RESETTING`` (read only)
+0x00C       ``CONFIG``        RO      ``[3:0] ENGINES``
+0x010       ``WINDOW_TILES``  RW      ``[8:0]`` tiles a window, 1 to 256; 0 and values above 256 act as 256
+0x014       ``DELTA``         RW      ``[14:0]`` diagonal loading D (A = G + D/64 I); values above 24,576
+                                      act as 24,576
+0x018       ``SEQ``           RW      ``[1:0] KIND`` (0 LTE CRS, 1 NR SSS, 2 NR PBCH DMRS, 3 acts as 0),
+                                      ``[4] NCP`` (LTE: 1 normal, 0 extended cyclic prefix),
+                                      ``[12:8] NS`` (LTE slot 0 to 19), ``[19:16] L`` (LTE symbol 0 to 13),
+                                      ``[26:24] ISSB`` (NR SS block index 0 to 7)
+0x01C       ``PILOTS``        RW      ``[8:0] COUNT`` (pilot REs an occurrence, 1 to 256, 0 acts as 256),
+                                      ``[23:16] START`` (first sequence index)
+0x040+4k    ``CELLk``         RW      ``[9:0] ID`` of candidate cell k, k from 0 to 15
+==========  ================  ======  =======================================================================
+
+Every RW register resets to 0, as do the sticky ``STATUS`` bits. Unused bits
+read as 0 and ignore writes. The RW registers hold the *written* settings;
+``CTRL.COMMIT`` copies ``WINDOW_TILES``, ``DELTA``, ``SEQ``, ``PILOTS`` and all
+``CELLk`` into the committed set that the next windows take. The committed
+set resets to the RW registers' reset values, so a window started without any
+commit uses them.
+
+``STATUS.QUEUE_FULL`` reads 1 while all four window queue entries are in use.
+``STATUS.RESETTING`` reads 1 from a ``SOFT_RESET`` write until the ``clk``
+domain, the output included, has left its soft reset.
+
+Where requests meet
+-------------------
+
+=============================================  ==============================================================
+requests                                       outcome
+=============================================  ==============================================================
+register writes and ``CTRL.COMMIT``            ordered by the bus; a commit takes every write whose response
+                                               came before it
+``CTRL.COMMIT`` and a tuser beat on one edge   the window takes the previous committed set
+``COMMIT`` and ``SOFT_RESET`` in one write     both act; the committed set is updated, the clk domain resets
+write and read of one register on one edge     the read returns the old value
+``STATUS`` event and write-1-to-clear on one   the bit stays set
+edge
+input writer and correlator on one bank pair   the writer wins; the correlator waits a cycle
+regenerator and correlator on one pilot SRAM   the correlator wins; the regenerator waits a cycle
+correlator record and engine result writes     the engine wins; the record's last stage holds its word
+tuser beat and a full window queue             the beat waits (``tready`` low) until an entry is released
+soft reset and a pending result beat           the beat stays as it is until taken; then an abort beat if the
+                                               packet is open (specification, soft reset of the output)
+=============================================  ==============================================================

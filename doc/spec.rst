@@ -1,0 +1,623 @@
+Poggibonsix-TNI specification
+=============================
+
+Poggibonsix-TNI finds the strongest interfering cells in an LTE or NR scan.
+For each tile of 64 received resource elements (REs) it correlates the REs
+against the pilots of 16 candidate cells, solves the cells' least-squares
+powers with a Cholesky solver, accumulates per-cell energy over a measurement
+window, ranks the 8 strongest cells by wideband energy and sends their
+per-tile carrier-to-interference ratio (C/I) in dB on the result stream. It
+is one flat ASAP7 block, ``tni``, closed at 1.05 GHz at the SS corner
+(0.63 V, 100 C).
+
+This document is the specification that the RTL, the reference model in
+``model/`` and the testbench are written from. Ports and registers are listed
+in the interface document (``doc/interface.rst``); this one gives the
+function, the number formats, the timing budgets and the physical plan.
+
+.. contents::
+   :local:
+   :depth: 2
+
+Overview
+--------
+
+A tile moves west to east through the units below. Every unit after the
+input is sized for one tile per 150 cycles (the rate of 7 engines), so only
+the solver engines set the rate.
+
+============================  ==============  =====================================
+unit                          module          memories
+============================  ==============  =====================================
+RE input and window queue     ``tni_re_in``   4 x ``fakeram7_256x32`` (input buffer)
+pilot regenerator             ``tni_pilot``   4 x ``fakeram_256x64`` (pilot ring)
+correlator and Gram           ``tni_corr``    none
+solver engine, ENGINES copies ``tni_engine``  2 x ``fakeregfile_128x64`` each
+power accumulator             ``tni_accum``   6 x ``fakeram_256x128``
+ranker and C/I mapper         ``tni_rank``    2 x ``fakeram_256x64``
+result output                 ``tni_res_out`` none
+register file                 ``tni_regs``    none
+clocks and resets             ``tni_clk_rst`` none
+============================  ==============  =====================================
+
+``ENGINES`` is the size parameter. Its default is 6 and the accepted range is
+3 to 7. The sustained tile interval is about 1,050 cycles divided by the
+engine count, and the rate goal is ``tile_interval x ENGINES <= 1056``.
+
+A *tile* is 32 input beats of two REs. A *window* is ``WINDOW_TILES``
+consecutive tiles (1 to 256) whose per-cell energies are summed for ranking.
+Windows start on an input beat with ``tuser`` set.
+
+Windows and settings
+--------------------
+
+Software writes the window settings (the 16 cell IDs in ``CELL0`` to
+``CELL15``, ``DELTA``, ``WINDOW_TILES``, ``SEQ`` and ``PILOTS``) and then sets
+``CTRL.COMMIT``. The commit copies the written settings into the *committed
+set*. The committed set stays until the next commit, and every window that
+starts afterwards uses it. A window start between two register writes
+therefore never sees a mix of old and new settings.
+
+Every accepted ``tuser`` beat copies the committed set into a four-entry
+window queue. A tuser beat is held off (``s_axis_re_tready`` low while it is
+the next beat) while the queue is full. Every tile carries the number of its
+queue entry, and each unit reads its own window's entry, so up to four windows
+can be in flight with different settings. A ``tuser`` beat accepted on the
+same clk edge that a commit lands takes the previous committed set.
+
+A queue entry is needed only until the correlator has sent the record of the
+window's last tile. The diagonal loading, the window's first and last tile
+flags and the tile index travel with each tile record after that point.
+Entries are released in order. Because an entry is freed at the correlator
+and not at the ranker, windows of one tile still sustain the engine rate: the
+input holds at most four such tiles ahead of the correlator, which is more
+than the one tile that the correlator needs to stay busy.
+
+``WINDOW_TILES`` accepts 1 to 256. A written value of 0, or above 256, is
+taken as 256.
+
+Pilots
+------
+
+Pilot sequences
+~~~~~~~~~~~~~~~
+
+Each cell's pilot for one RE is a QPSK point ``p = (1 - 2 bI) + j (1 - 2 bQ)``
+held as two bits: bit 0 is ``bI`` and bit 1 is ``bQ``. The pilots are the
+unnormalised sequences of the 3GPP standards, scaled by the square root of 2,
+so ``|p|^2 = 2``. ``SEQ.KIND`` selects the sequence for the whole window, so
+every cell of a window uses the same kind.
+
+The Gold sequence ``c(n)`` of length-31 registers is that of TS 36.211,
+Physical channels and modulation, section 7.2: ``x1`` starts at 1 followed by
+30 zeros, ``x2`` starts at ``c_init``, and ``c(n) = x1(n + 1600) xor
+x2(n + 1600)``.
+
+================  ==================================================  =====================================================
+``SEQ.KIND``      sequence                                            bits of element ``m``
+================  ==================================================  =====================================================
+0 (LTE CRS)       TS 36.211 section 6.10.1.1, ``c_init = 2^10 (7      ``bI = c(2m)``, ``bQ = c(2m + 1)``
+                  (ns + 1) + l + 1)(2 N_ID + 1) + 2 N_ID + N_CP``
+1 (NR SSS)        TS 38.211 section 7.4.2.3, ``d(n)`` from the two    ``bI = bQ = x0((n + m0) mod 127) xor x1((n + m1) mod 127)``
+                  m-sequences ``x0``, ``x1``
+2 (NR PBCH DMRS)  TS 38.211 section 7.4.1.4.1, ``c_init = 2^11        ``bI = c(2m)``, ``bQ = c(2m + 1)``
+                  (ISSB + 1)(floor(N_ID / 4) + 1) + 2^6 (ISSB + 1)
+                  + (N_ID mod 4)``
+3                 taken as 0
+================  ==================================================  =====================================================
+
+``N_ID`` is the cell's ``CELLk.ID`` field. ``ns``, ``l``, ``N_CP`` and
+``ISSB`` come from ``SEQ``. For the SSS, ``N_ID1 = floor(N_ID / 3)``,
+``N_ID2 = N_ID mod 3``, ``m0 = 15 floor(N_ID1 / 112) + 5 N_ID2`` and
+``m1 = N_ID1 mod 112``; both m-sequences start from ``x(6:0) = 0000001``, with
+``x0(i + 7) = x0(i + 4) xor x0(i)`` and ``x1(i + 7) = x1(i + 1) xor x1(i)``.
+The BPSK SSS value ``d = 1 - 2 (x0 xor x1)`` is placed on the QPSK point
+``d (1 + j)``. This common 45 degree rotation of every cell in the window
+cancels in the solve, and it gives the SSS the same ``|p|^2 = 2`` as the QPSK
+pilots.
+
+Which pilot an RE carries
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window holds successive occurrences of one pilot symbol: the same LTE CRS
+symbol in successive frames, or the SSS or PBCH DMRS of successive SS blocks
+of one beam. The upstream FFT side picks the pilot REs and sends them in
+order of sequence index. RE ``k`` of tile ``t`` of the window (``k`` from 0 to
+63, ``t`` from 0) has the running index ``n = 64 t + k`` and uses sequence
+element
+
+* ``m = START + (n mod P)`` for LTE CRS and PBCH DMRS, and
+* ``(START + (n mod P)) mod 127`` as the SSS index.
+
+``P`` (``PILOTS.COUNT``, 1 to 256, 0 taken as 256) is the number of pilot REs
+in one occurrence, and ``START`` (``PILOTS.START``, 0 to 255) is the first
+sequence index used. For LTE CRS at 20 MHz, ``P = 200`` and ``START = 10``
+(``m' = m + 110 - 100``). For the SSS, ``P = 127`` and ``START = 0``, so an
+occurrence's 127 REs are followed directly by the next occurrence and tile
+boundaries may fall anywhere in it. An occurrence that does not fill a tile
+is never padded: the next occurrence continues the tile.
+
+All cells listed for one window must share one pilot position pattern. For
+LTE CRS that is one frequency shift ``N_ID mod 6``; for PBCH DMRS it is
+``N_ID mod 4``; every SSS uses the same subcarriers. Software groups the
+candidate cells into windows by shift. A cell with another shift is
+correlated on data REs and its energy reads as noise.
+
+Input beat ``b`` of a tile carries RE ``k = 2b`` in ``tdata[31:0]`` and RE
+``k = 2b + 1`` in ``tdata[63:32]``.
+
+Pilot ring
+~~~~~~~~~~
+
+One 64-bit pilot word holds both REs of one beat for all 16 cells. Cell
+``c``'s pilot for RE ``2b`` is at bits ``[2c + 1 : 2c]`` and for RE ``2b + 1``
+at bits ``[32 + 2c + 1 : 32 + 2c]``. The four pilot SRAMs form a ring of 32
+tile slots of 32 words: the tile with sequence number ``s`` (counted over all
+accepted tiles since reset, modulo 32) uses SRAM ``s mod 4`` at addresses
+``32 (s div 4) mod 256`` onwards. The regenerator works only on tiles whose
+first beat has been accepted, so it is at most 16 tiles ahead of the
+correlator and always uses the tile's own window entry. When the correlator
+and the regenerator meet on one SRAM, the correlator wins and the regenerator
+waits a cycle.
+
+Input
+-----
+
+An input beat is two REs, each a 16-bit two's complement I in the low half and
+Q in the high half of its 32 bits. ``tlast`` marks the 32nd beat of a tile and
+``tuser`` the first beat of a window.
+
+Input buffer
+~~~~~~~~~~~~
+
+The four 256x32 SRAMs hold 1,024 REs, which is 16 tiles. Buffer slot
+``u = s mod 16`` (``s`` the tile's sequence number) uses bank pair
+``u mod 2``: even REs in bank ``2 (u mod 2)`` and odd REs in bank
+``2 (u mod 2) + 1``, at address ``32 (u div 2) + b`` for beat ``b``. A beat is
+one write to each bank of its pair. When the writer and the correlator meet on
+one bank pair, the writer wins and the correlator's read waits a cycle. A
+burst is accepted at one beat per cycle while the buffer has a free slot, then
+``s_axis_re_tready`` falls until the correlator frees one.
+
+Window framing
+~~~~~~~~~~~~~~
+
+The input counts beats within a tile and tiles within a window, so tile
+boundaries follow the beat count, not ``tlast``.
+
+* *Seeking.* After a hard or soft reset the input drops beats (accepting and
+  discarding them) until a beat with ``tuser``. That beat starts a window. A
+  stream that resumes mid-tile therefore cannot shift the tile boundaries.
+* *Missing tuser.* When a window has received all its tiles and the next beat
+  lacks ``tuser``, ``STATUS.FRAMING`` is set and the input goes back to
+  seeking, dropping that beat.
+* *Early tuser.* A ``tuser`` on a beat that is not a window's first beat sets
+  ``STATUS.FRAMING`` and is otherwise ignored: the beat belongs to the current
+  window, which keeps its length. The next window starts at the first
+  ``tuser`` beat that arrives after the current window is complete.
+* *tlast mismatch.* ``tlast`` on a beat other than a tile's 32nd, or missing
+  on the 32nd, sets ``STATUS.FRAMING`` and changes nothing else.
+
+A window that is framed wrongly still passes through every unit and is
+reported, so the stream of results keeps its structure. Its values are not
+meaningful, and ``STATUS.FRAMING`` tells software so.
+
+Correlator and Gram
+-------------------
+
+For each tile the correlator reads the 32 beats from the input buffer and the
+32 pilot words, one of each per cycle, and accumulates for every cell ``i``
+and every pair ``i <= j`` (136 pairs):
+
+* the correlation ``c_i = sum_n conj(p_i(n)) y(n)``, two 24-bit components
+  (exact, since ``|c| <= 64 x 2^16``),
+* the Gram entry ``G_ij = sum_n conj(p_i(n)) p_j(n) / 2``, two exact 8-bit
+  integers from -64 to 64 (``G_ii = 64``), and
+* the tile's total energy ``E_tot = sum_n (yI(n)^2 + yQ(n)^2)``, an exact
+  38-bit integer.
+
+After the 32nd beat it normalises the correlations with one tile exponent
+``e``: the smallest ``e`` from 0 to 9 for which every component of every
+``c_i`` shifted right arithmetically by ``e`` lies in ``[-2^13, 2^13 - 1]``.
+The normalised ``cn_i = c_i >>> e`` keeps two bits of headroom in its 16-bit
+field for the solver. The total energy is held as a mantissa and exponent:
+``st = max(0, bitlength(E_tot) - 16)``, ``mt = E_tot >> st`` and
+``XT = st + 8``.
+
+Tile record
+~~~~~~~~~~~
+
+The correlator then writes a 43-word record into the free half of the next
+engine's matrix buffer, taking engines in turn (tile ``s`` goes to engine
+``s mod ENGINES``).
+
+=========  ======================================================================
+word       contents
+=========  ======================================================================
+0 to 33    Gram, four entries a word. Entry ``q = j (j + 1) / 2 + i`` (``i <= j``)
+           is in word ``q div 4`` at bits ``[16 r + 15 : 16 r]``, ``r = q mod 4``,
+           as ``{Im[7:0], Re[7:0]}``.
+34 to 41   Normalised correlations, two a word. ``cn_i`` is in word ``34 + i div 2``
+           at bits ``[32 r + 31 : 32 r]``, ``r = i mod 2``, as ``{Im[15:0], Re[15:0]}``.
+42         Header: ``[15:0] mt``, ``[21:16] XT``, ``[25:22] e``, ``[33:26]`` tile
+           index in its window, ``[34]`` first tile of window, ``[35]`` last tile
+           of window, ``[37:36]`` queue entry, ``[52:38] DELTA``, ``[63:53]`` zero.
+=========  ======================================================================
+
+The last register stage of the record write sits beside each engine. The engine
+owns the buffer's single write port first, so that stage holds its word while
+the engine writes its own results, and the correlator waits. A tile takes the
+correlator at most 32 cycles of accumulation, 43 of record writing and 32 of
+such waiting, 107 in all, inside the 150 cycles of 7 engines.
+
+Solver engine
+-------------
+
+Each engine has one complex multiply-accumulate (MAC) unit, one reciprocal
+square root and two two-port 128x64 buffers, each split into halves of 64
+words used in turn. The matrix buffer's free half takes the next tile's record
+while the engine solves the current one. The engine writes its intermediate
+vectors ``w`` and ``q`` into words 43 to 58 of the current tile's half. The
+factor buffer's halves hold ``L`` and the inverse diagonal of two successive
+tiles, so that the next factorisation starts while the current back
+substitution drains.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Every complex value in the engine has two 16-bit two's complement components.
+``Q3.12`` has 12 fraction bits. Rounding is always ``round(v) = (v + 2^11)
+>>> 12`` (round half up), and ``sat16`` clamps to ``[-2^15, 2^15 - 1]``.
+
+* The scaled matrix ``As = A / 64`` with ``A = G + (D / 64) I``, where ``D`` is
+  the tile's ``DELTA``. In Q3.12, ``As_ij = G_ij << 6`` off the diagonal and
+  ``As_jj = 4096 + D``. ``DELTA`` (15 bits) is taken as 24,576 when written
+  larger, so ``As_jj`` is below 8. For ``i > j``, ``As_ij = conj(G_ji)``.
+* ``L`` (the factor of ``As``, ``As = L L^H``), Q3.12.
+* ``r_j = 1 / L_jj``, unsigned Q4.12.
+* ``cn`` and the vectors ``w`` and ``q``: 16-bit integers.
+
+Factorisation and solve
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All sums are exact in a wide accumulator, so their order does not matter. For
+each column ``j`` from 0 to 15:
+
+1. ``d_j = (As_jj << 12) - sum_{k<j} (Re(L_jk)^2 + Im(L_jk)^2)`` (Q.24), then
+   ``Dj = max(d_j, 2^18)``. The floor is ``2^-6`` and stands in for a
+   singular pivot (a cell listed twice with ``DELTA`` = 0).
+2. ``r_j = rsqrt(Dj)`` as defined below.
+3. For each row ``i > j``: ``a = (As_ij << 12) - sum_{k<j} L_ik conj(L_jk)``,
+   ``v = sat16(round(a))`` per component, and
+   ``L_ij = sat16(round(v r_j))`` per component.
+4. The appended row: ``a = (conj(cn_j) << 12) - sum_{k<j} w_k conj(L_jk)``,
+   ``v = sat16(round(a))``, ``w_j = sat16(round(v r_j))``. This is the forward
+   substitution, ``w = conj(L^-1 cn)``.
+
+Then the back substitution, for ``i`` from 15 down to 0:
+``a = (w_i << 12) - sum_{k>i} L_ki q_k``, ``v = sat16(round(a))`` and
+``q_i = sat16(round(v r_i))``. This gives ``q = conj(x)`` with
+``As x = cn``.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+For ``Dj`` in Q.24 (from ``2^18`` to below ``2^27``): ``p = floor(log2 Dj)``,
+``h = p - 24`` and ``h2 = 2 floor(h / 2)`` (so ``h2`` is -6, -4, -2, 0 or 2).
+``M = Dj >> (12 + h2)`` lies in ``[4096, 16384)``.
+
+* Seed: ``y0 = T[(M >> 8) - 16]`` with the 48-entry table
+  ``T[x] = round(2^15 / sqrt((x + 16.5) / 16))``.
+* Newton step: ``s = (y0 y0) >> 15``, ``t = (M s) >> 12``,
+  ``y1 = (y0 (3 2^15 - t)) >> 16``.
+* ``r_j = y1 >> (3 + h2 / 2)``.
+
+All shifts here are of non-negative values. The relative error of ``r_j`` is
+below ``2^-11``.
+
+Tile energies
+~~~~~~~~~~~~~
+
+The engine forms ``P_k = Re(q_k)^2 + Im(q_k)^2`` (up to ``2^31``). The energy of
+cell ``k`` over the tile is ``E_k = 32 |x_k|^2`` in the correlation's scale,
+which is ``P_k 2^(2e - 7)`` in the scale of the received REs; ``E_tot`` is on
+the same scale. The engine sends the 16 energies with one shared exponent:
+``s = max(0, bitlength(max_k P_k) - 16)``, ``mk = P_k >> s`` and
+``XE = 2e - 7 + s + 8`` (the stored exponent is biased by 8, from 1 to 41).
+
+The factor 32 comes from ``|p|^2 = 2`` over 64 REs against the halved Gram:
+with ``y = sum_k h_k p_k``, ``c = 2 G h``, the solve gives ``x = 2 h``, and the
+cell's energy ``64 x 2 |h_k|^2`` is ``32 |x_k|^2``. With one clean cell and
+``DELTA`` = 0, ``E_k`` equals ``E_tot`` up to rounding. ``DELTA`` above zero
+pulls ``E_k`` down by ``(64 / (64 + D / 64))^2``.
+
+Schedule
+~~~~~~~~
+
+A tile takes 680 MAC slots for the off-diagonal entries (560 products and 120
+scalings), 60 for the 120 diagonal terms (the four real multipliers give two
+squared magnitudes a slot), 136 for the appended row, 136 for the back
+substitution and 8 for the energies, 1,020 in all. That leaves 36 cycles for
+bubbles within ``1,056``. The dependency from a column's last update to the
+next diagonal's reciprocal must close within 14 cycles, so the diagonal is
+forwarded from the MAC to the reciprocal square root without a buffer round
+trip, and the engine fills the wait with the next column's products.
+
+Accumulator
+-----------
+
+Results commit in tile order: tile ``s`` is taken from engine
+``s mod ENGINES``. Per tile the accumulator writes three 128-bit words at the
+tile index's address of the set it is filling: energies 0 to 7 (16 bits each,
+cell 0 in the low bits), energies 8 to 15, and ``{..., XE[27:22], XT[21:16],
+mt[15:0]}``. Each set is three 256x128 SRAMs; one set fills while the ranker
+reads the other, so a window has at most 256 tiles.
+
+It also keeps 16 wideband sums of 48 bits per set, in flip-flops. Each tile
+adds ``mk`` aligned by its exponent: ``mk << (XE - 8)`` when ``XE >= 8``, else
+``mk >> (8 - XE)``. Every term and every sum saturates at ``2^48 - 1``. At full
+scale one tile brings about ``2^37`` and a window of 256 tiles ``2^45``, so
+ordinary signals never reach the saturation; without the alignment a faint
+tile would weigh as much as a strong one.
+
+The window closes when its last tile (the one whose record carries the last
+flag) commits. The last window of a scan is therefore reported without
+waiting for more input. A closed set passes to the ranker, and the accumulator
+then fills the other set, waiting if the ranker still holds it.
+
+Ranker and C/I mapper
+---------------------
+
+At window close the ranker picks the 8 largest wideband sums, with ties going
+to the lower cell index. Then for every tile of the window, in order, it reads
+the three accumulator words and writes one 64-bit word of C/I values into the
+C/I buffer: rank ``r``'s value is at bits ``[8 r + 7 : 8 r]``.
+
+The C/I value of cell ``k`` in a tile is ``10 log10(E_k / (E_tot - E_k))`` in
+steps of 0.5 dB, as a signed byte from -128 (-64 dB) to 127 (+63.5 dB).
+Exactly, with ``a = mk << XE`` and ``b = mt << XT`` (both in units of
+``2^-8``):
+
+1. If ``mk = 0``, the value is -128. This comes first, so a silent tile
+   (``E_tot = 0``) reads -64 dB for every cell.
+2. Else, if ``b <= a``, the value is 127.
+3. Else it is ``clamp(-128, 127, (Lg(a) - Lg(b - a)) 6165 + 2^17) >>> 18)``, with
+   ``Lg(v) = 256 floor(log2 v) + F[f]``, where ``f`` is the six bits below
+   ``v``'s leading one (zeros fill in below bit 0) and
+   ``F[f] = round(256 log2(1 + f / 64))``. The constant 6165 is
+   ``20 log10(2)`` in units of ``2^-10``.
+
+So one clean cell with ``DELTA`` = 0 reads near +63.5 dB, two equal cells with
+orthogonal pilots read 0 dB, and a window of noise alone reads well below 0 dB.
+
+The two 256x64 C/I buffers alternate between the mapper and the output.
+
+Result stream
+-------------
+
+Each window gives one packet: 10 header beats, then one beat per tile.
+``tlast`` marks the packet's last beat.
+
+==========  =================================================================
+beat        contents
+==========  =================================================================
+0           ``[15:0]`` window number (counted from reset, modulo 2^16),
+            ``[24:16]`` tile count, ``[63:48]`` ``0x544E``, the rest zero
+1           ``[4 r + 3 : 4 r]`` cell index of rank ``r``, ``r`` from 0 to 7
+2 to 9      wideband sum of rank ``beat - 2`` in ``[47:0]``
+10 onwards  one C/I word per tile
+==========  =================================================================
+
+Clocks
+------
+
+``clk`` (952 ps) enters at the south-west corner. The register bus runs on
+``ctl_clk``, which is ``clk`` divided by two at the entry by a clock gate
+whose enable register toggles every cycle. ``ctl_clk`` rises on every other
+``clk`` rising edge and is high for 476 ps. The gate's test enable is
+``test_mode``, so in scan shift the register file shifts on ``clk`` with no
+clock mux. The enable register and its copy that drives ``ctl_phase`` both
+reset to 1, so ``ctl_clk`` follows ``clk`` while reset is held and the
+register file is reset by it. ``ctl_phase`` is high in the ``clk`` cycle that
+ends on a ``ctl_clk`` rising edge.
+
+The correlator, each engine and the accumulator sit behind clock gates
+(``tni_clock_gate``), whose test enable is ``scan_en``. Each gate's enable is
+ORed with its domain's reset, because a synchronous reset never reaches flops
+behind a closed gate.
+
+Resets
+------
+
+``rst_n`` is asynchronous at the port. A two-flop synchronizer on ``clk``
+asserts asynchronously and releases synchronously; its flops have an
+asynchronous clear and are not on a scan chain, and ``test_mode`` bypasses it.
+Every other register uses a synchronous reset.
+
+=======================  ==================================================================
+reset                    effect
+=======================  ==================================================================
+``rst_n``                Everything. The ``clk`` domain leaves reset one clock after the
+                         synchronizer releases. The register file is reset from a copy of
+                         the synchronized reset registered once more on ``ctl_clk``, so the
+                         register bus's first cycle after reset is a whole ``ctl_clk`` cycle.
+``CTRL.SOFT_RESET``      The ``clk`` domain's processing (input, window queue, regenerator,
+                         correlator, engines, accumulator, ranker, output) for 4 ``clk``
+                         cycles. The register file keeps every value, the committed set
+                         included. The output follows the rule below.
+=======================  ==================================================================
+
+``ctl_clk`` cannot be reset without ``clk``. While a domain is in reset its
+ports accept nothing: ``tready``, ``tvalid`` and the AXI4-Lite ready and valid
+signals are ANDed with "not in reset" from a register of their own domain.
+After a hard reset the first AXI4-Lite access is accepted on the first
+``ctl_clk`` edge after the register file's reset ends, and the first input beat
+on the first ``clk`` edge after the ``clk`` domain's reset ends.
+
+Soft reset of the output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+AXI4-Stream does not let a beat that waits for ``tready`` change, and the
+measurement DMA needs every packet closed. On a soft reset the output
+therefore:
+
+1. leaves a pending beat (``tvalid`` high, not yet taken) exactly as it is
+   until it is taken;
+2. then, if the packet is still open (no beat with ``tlast`` has been taken),
+   sends one abort beat, ``tdata`` all ones with ``tlast`` set, and sets
+   ``STATUS.ABORTED`` when it is taken;
+3. and only then resets. With no packet open it resets at once.
+
+Until the output has reset it offers nothing new, and the ranker waits for it.
+
+Register bus
+------------
+
+The register file is an AXI4-Lite slave on ``ctl_clk`` with 12-bit addresses
+and 32-bit data. The map and field resets are in the interface document.
+Every ``clk``-domain event that sets a ``STATUS`` bit is held for two ``clk``
+cycles, so the next ``ctl_clk`` edge sees it.
+
+Unit boundaries
+---------------
+
+The units meet on the signals below, all on ``clk`` but for the register
+file's. ``rst_proc`` is the ``clk`` domain's hard or soft reset and
+``rst_sync`` its hard reset alone; both are registers in ``tni_clk_rst``, and
+every unit resets synchronously on its own.
+
+=====================================  ======================================================================
+signals                                protocol
+=====================================  ======================================================================
+``tiles_started``, ``tiles_complete``  Counts modulo 64 of tiles since reset whose first beat, or whose last
+``pilots_ready``                       beat, was accepted, or whose 32 pilot words are all written.
+``tile_desc[s mod 16]``                Entry, index and first and last flags of tile ``s``, valid from its
+                                       first beat until ``tile_free`` releases its buffer slot.
+``queue_settings[entry]``              Committed set of a window, valid from its tuser beat until
+                                       ``queue_release``.
+``tile_free``, ``queue_release``       One-cycle pulses from the correlator: it has read the oldest tile's last
+                                       beat; it has sent the record of a tile that carries the last flag.
+``ib_rd_*``                            ``ib_rd_en`` with slot and beat in cycle N; ``ib_rd_grant`` in the same
+                                       cycle is low if the writer uses that bank pair then, and the read must
+                                       be repeated. A granted read's data, laid out as an input beat, comes in
+                                       cycle N + 1.
+``pg_rd_*``                            ``pg_rd_en`` with slot and word in cycle N, always served; data in
+                                       cycle N + 1.
+``rec_*``                              The record's words in address order 0 to 42, ``rec_last`` with the 42nd.
+                                       A word moves when ``rec_valid[e]`` and ``rec_ready[e]`` are high.
+                                       ``rec_free[e]`` is high while engine ``e`` has a free matrix half; a
+                                       record starts only then. Both ready signals come from registers.
+``res_*``                              Valid and ready per engine; ``res`` holds while ``res_valid`` is high.
+``win_*``                              ``win_valid`` and ``win`` hold until the ranker's one-cycle
+                                       ``win_done``, which hands the set back to the accumulator.
+``acc_rd_*``                           Read of the closed set in cycle N, data in cycle N + 1:
+                                       ``{word 2, word 1, word 0}``.
+``rpt_*``, ``ci_rd_*``                 ``rpt_valid`` and ``rpt`` hold until the output's one-cycle ``rpt_done``;
+                                       C/I reads as for the accumulator.
+``soft_active``                        High during the 4 soft reset cycles.
+``framing_event``, ``aborted_event``   Held for two ``clk`` cycles, so the next ``ctl_clk`` edge sees them.
+``soft_reset_req``                     One ``ctl_clk`` cycle from the register file.
+=====================================  ======================================================================
+
+Physical plan
+-------------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle, long east-west, fixed at RTL freeze so that
+standard cells (with scan flops) plus macros fill 63% of the core. The
+macros take 17,411 um2 (4 x 351, 6 x 702, 6 x 1,404 and 12 x 281). With about
+13,000 um2 of standard cells this gives a core of about 48,000 um2, 310 x 155
+um. The trial floorplan uses this outline until the first synthesis gives the
+real cell area.
+
+Placement
+~~~~~~~~~
+
+Macros stand against the die edges with their pin edge (M4, on the west side
+of every fakeram) facing the logic. The input buffer is two columns of two at
+the middle of the west edge, mirrored so that its pins face east. The pilot
+ring and register bus sit along the north edge of the west half, the six
+84 um accumulator SRAMs in one row along the south edge of the west half, the
+twelve engine buffers along the north and south edges of the east half, each
+beside its engine, and the C/I buffers at the east edge. Halos of 2 um and
+channels of at least 8 um between facing pin edges keep pin access clear.
+
+Pins: REs on the west edge, results on the east edge, AXI4-Lite and
+``ctl_phase`` on the north edge (west half), ``rst_n``, scan and test pins on
+the south edge, and ``clk`` at the south-west corner. Signals route on M1 to
+M7; M8 and M9 carry only power.
+
+Clock tree
+~~~~~~~~~~
+
+One trunk on M6 and M7 with double width and spacing runs from the clock pin
+to four taps: the west half, the engines' north row, the engines' south row
+and the east end. The tree builder builds below the taps. Register sinks aim at
+330 ps at SS, 50 ps below the 380 ps limit. ``ctl_clk`` sinks aim at the same
+330 ps, so the boundary between the domains is balanced and its limit of
+450 ps is never near.
+
+SRAM clock pins lead the registers, so that pin arrival plus the modelled
+internal delay (40 ps single-port, 70 ps two-port) meets them. The lead is
+tree delay, which shrinks to about 0.55 of itself at FF while the model stays
+fixed. We split the error between the corners: a lead ``g`` at SS becomes
+``0.55 g`` at FF, and we want ``g - m = m - 0.55 g``, so ``g = 2 m / 1.55``:
+
+=============  =============  =========  =========  ==============
+macro          internal (m)   lead, SS   lead, FF   error, SS / FF
+=============  =============  =========  =========  ==============
+single-port    40 ps          52 ps      28 ps      +12 / -12 ps
+two-port       70 ps          90 ps      50 ps      +20 / -20 ps
+=============  =============  =========  =========  ==============
+
+The lead also gives the SRAM inputs most of their 50 ps hold without delay
+cells. Hold is planned, not repaired after the fact: registers that feed an
+SRAM or an engine buffer sit on the same tap as it, and the correlator's long
+write reaches each engine through that engine's own last stage. Hold buffers
+must stay under 7% of cell area, and SLVT cells at or under 25% of cells (the
+clock tree may use SLVT).
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Followpins on M1 and M2, straps on M5 and M6 shared with signals, and a mesh on
+M8 and M9, which carry only power. SRAM supply pins join by a macro grid. The
+SoC's power micro-bumps land on a 40 um checkerboard of VDD and VSS (micro-bump
+attach runs at 25 to 55 um pitch, per the UCIe reference on advanced packaging
+concepts, section on micro-bumps). Each bump is fed over its pad footprint on
+the M9 straps, and the drop analysis uses exactly those points.
+
+The SRAMs alone draw 80 mW (4 mW for each 256x128, 3 for each 256x64, 2 for
+each 256x32 and 2.5 for each two-port, at 1.05 GHz), 1.66 W/mm2 over the core.
+The whole 3% static drop budget (18.9 mV at 0.63 V) belongs to this level,
+since the design is flat.
+
+Timing
+~~~~~~
+
+=================  ===========  ===========  ==============================
+mode               clk          ctl_clk      case analysis
+=================  ===========  ===========  ==============================
+``func``           952 ps       1,904 ps     ``test_mode`` = 0, ``scan_en`` = 0
+``shift``          10 ns        (none)       ``test_mode`` = 1, ``scan_en`` = 1
+=================  ===========  ===========  ==============================
+
+Setup uncertainty is 3% of each period (28.56 ps for ``clk``, 57.12 ps for
+``ctl_clk``, 300 ps in shift) and hold uncertainty 8 ps. Cells and nets take
+5% early and late derates, and the SRAMs, which have only a typical view,
+10%. Port budgets count from the mean clock arrival at the registers. Every
+port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+The register bus and the ``clk`` domain cross synchronously: ``ctl_clk``
+edges are ``clk`` edges, so a ``ctl_clk`` to ``clk`` path has one ``clk``
+period and a ``clk`` to ``ctl_clk`` path has the time to the next ``ctl_clk``
+edge, which can be one ``clk`` period. No path needs a multicycle exception.
+
+Scan
+~~~~
+
+Full scan with 16 chains stitched by location, ``ctl_clk`` flops on chains of
+their own, and no chain ending on the reset synchronizer. Shift runs at
+100 MHz on ``clk`` with the divider gate held open by ``test_mode``.
