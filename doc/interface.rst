@@ -3,7 +3,7 @@ Poggibonsix-TNI interface
 
 This document gives what is seen at the ports and registers of ``tni``,
 fully enough to verify the block from. The function behind it is in the
-specification (``doc/spec.rst``).
+Poggibonsix-TNI specification.
 
 Ports
 -----

@@ -10,10 +10,10 @@ per-tile carrier-to-interference ratio (C/I) in dB on the result stream. It
 is one flat ASAP7 block, ``tni``, closed at 1.05 GHz at the SS corner
 (0.63 V, 100 C).
 
-This document is the specification that the RTL, the reference model in
-``model/`` and the testbench are written from. Ports and registers are listed
-in the interface document (``doc/interface.rst``); this one gives the
-function, the number formats, the timing budgets and the physical plan.
+This specification is what the RTL, the reference model and the testbench
+are written from. Ports and registers are listed in the Poggibonsix-TNI
+interface; this document gives the function, the number formats, the timing
+budgets and the physical plan.
 
 .. contents::
    :local:

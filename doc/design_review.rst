@@ -1,0 +1,174 @@
+Poggibonsix-TNI design review
+=============================
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan. Each finding below has the case that broke the
+plan, its severity, what the plan and specification now do about it, and the
+test or run that covers it. A second review of the plan added the cases S1 to
+S6. Where the covering test has not run yet, the last column says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Only a window's first beat was marked, so a window followed by idle
+       input was never reported and back-to-back windows each waited a whole
+       window (up to 45,056 cycles).
+     - ``WINDOW_TILES`` is part of each window's settings and the last tile
+       carries a flag; the window closes when that tile commits.
+     - bench run ``backtoback`` (last window with idle input after it)
+   * - R2
+     - high
+     - C/I compared one cell's ``|x|^2`` with the total ``sum |y|^2`` on
+       another scale: one clean cell read -14.9 dB and two equal orthogonal
+       cells -18 dB.
+     - The engine sends ``E_k = 32 |x_k|^2`` on the scale of ``E_tot``; C/I is
+       ``10 log10(E_k / (E_tot - E_k))`` with saturation at both ends.
+     - model tests (clean cell, two orthogonal cells); bench run ``ci``
+   * - R3
+     - high
+     - One set of shadow registers served up to three windows in flight, so
+       the regenerator used the old cell list for the next window and a window
+       starting between writes loaded a mix.
+     - ``CTRL.COMMIT`` makes a committed set; each tuser copies it into a
+       four-entry window queue; tiles carry their entry number.
+     - bench run ``backtoback`` (settings written mid-window)
+   * - R4
+     - high
+     - With the divider enable reset to 0, ``ctl_clk`` stopped in reset and the
+       register file left reset unreset; an idle engine kept a stale result
+       through a soft reset behind its closed clock gate.
+     - Divider enable and ``ctl_phase`` reset to 1; every clock gate's enable
+       is ORed with its domain's reset.
+     - four-state reset simulation; bench soft reset run
+   * - R5
+     - medium-high
+     - A soft reset dropped ``m_axis_res_tvalid`` mid-packet under
+       backpressure, and an upstream resuming mid-tile shifted every tile
+       boundary.
+     - The output finishes its pending beat, then closes the packet (see S1);
+       the input drops beats until the next tuser.
+     - bench soft reset runs; ``framing`` (resume mid-tile)
+   * - R6
+     - medium
+     - Registered handshakes kept transferring for the 2 to 3 cycles that the
+       synchronous reset took to spread.
+     - Asynchronous assertion, synchronous release; every handshake output is
+       ANDed with not-in-reset from a register.
+     - bench hard and soft reset runs, access in the first cycle after each
+   * - R7
+     - medium
+     - The correlator's record and the engine's own writes shared the
+       buffer's one write port, stretching a tile to 1,063 cycles.
+     - The engine owns the write port first; the record's last stage beside
+       each engine holds its word (at most 107 correlator cycles a tile).
+     - workload run ``FIGURE tile_interval``; RTL assertion in the engine
+   * - R8
+     - high
+     - A bump fed at one point on a 50 um grid gave 2.7% drop from the SRAMs
+       alone, leaving nothing for the logic.
+     - Micro-bumps on a 40 um VDD/VSS checkerboard, each fed over its pad on
+       M9; M8 and M9 straps sized from SRAM plus logic power.
+     - sign-off IR drop on the routed layout (not run yet)
+   * - R9
+     - medium
+     - The SRAM clock lead was set at SS only, leaving 31 ps of skew at FF and
+       a hold cell on each single-port input.
+     - Lead split between the corners: 52 ps (single-port) and 90 ps
+       (two-port) at SS.
+     - clock report at SS and FF; hold-buffer share (not run yet)
+   * - R10
+     - medium
+     - ``s_axil_phase`` took 500 ps while its interface takes 800 ps.
+     - Renamed ``ctl_phase``, a ``clk`` output with the 500 ps ``clk`` figure.
+     - sign-off constraint and slack checks on ``ctl_phase``
+   * - R11
+     - medium to high
+     - The cell ceiling of 176,000 lets synthesis pass at up to 264,000 cells,
+       past the 110,000 that one level can run on this machine.
+     - None: the ceiling stays. The first synthesis sets ``ENGINES`` so the
+       count comes nearest 88,000 and stays under 110,000.
+     - first synthesis record in runs/
+   * - R12
+     - medium
+     - Setting ``ENGINES`` by cell count can move it off 6 with nothing
+       flagging the slower tile interval.
+     - None: the rate goal is per engine (``tile_interval x ENGINES <=
+       1056``); the README states the engine count and interval.
+     - first synthesis record; workload figures
+   * - R13
+     - low
+     - The locked setup uncertainties were not exactly 3% of the periods.
+     - Locked at 0.02856 and 0.05712 ns.
+     - sign-off constraint check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - With a beat waiting under ``tready`` low, making it carry ``tlast``
+       changed a beat that AXI4-Stream holds stable; a soft reset between
+       beats of an open packet left it with no ``tlast``.
+     - A pending beat is left as it is. If the packet is still open after it,
+       an abort beat (all ones, ``tlast``) closes it; the output resets once
+       that beat is taken.
+     - unit test of the output; bench soft reset runs under backpressure and
+       between beats
+   * - S2
+     - high
+     - 32-bit wideband sums wrap after 8 tiles of a cell 24 dB below full
+       scale, so the strongest cell can drop out of the top 8; summing bare
+       mantissas weights a faint tile like a strong one.
+     - Each energy is aligned by its tile exponent before the add; the sums
+       are 48 bits and saturate.
+     - model test; bench run ``window256``
+   * - S3
+     - high
+     - Nothing said which pilot each RE carries, how a 127-RE SSS fills two
+       64-RE tiles, or that cells of one window must share a shift.
+     - A window holds successive occurrences of one pilot symbol; RE ``k`` of
+       tile ``t`` uses index ``START + ((64 t + k) mod COUNT)``; occurrences
+       are not padded; the cells of a window share one shift.
+     - model pilot tests against the plain sequence code; bench runs
+       ``window256`` (SSS wrap) and ``pbch``
+   * - S4
+     - medium
+     - After reset ``ctl_clk`` rose on two successive ``clk`` edges, so the
+       register bus's first cycle lasted 952 ps while sign-off timed it at
+       1,904 ps.
+     - The register file's reset is registered once more on ``ctl_clk``, so
+       its first active edge is a whole ``ctl_clk`` cycle after the release.
+     - unit test of the register file; bench access right after reset
+   * - S5
+     - medium
+     - With one-tile windows, a queue entry held until the ranker finished
+       limited four windows to 282 cycles a tile, against 176.
+     - Entries are released once the correlator has sent the window's last
+       record; the settings that later units need travel in the record.
+     - bench run ``windows1`` with a throughput check
+   * - S6
+     - medium
+     - A silent tile (``E_tot = 0``, every ``E_k = 0``) met the saturation rule
+       ``E_tot <= E_k`` and read +63.5 dB for every cell.
+     - ``E_k = 0`` reads -64 dB and is tested first.
+     - model test; bench run ``ci`` (silent tile)
