@@ -53,7 +53,7 @@ package tni_pkg;
   typedef struct packed {
     logic set;
     logic [8:0] tiles;
-    logic [RANKED-1:0][3:0] cell;
+    logic [RANKED-1:0][3:0] cell_index;
     logic [RANKED-1:0][47:0] sum;
   } window_report_t;
 
