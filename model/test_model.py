@@ -170,6 +170,192 @@ def test_corrupted_record_differs():
     assert bad["energy"] != good["energy"]
 
 
+# pilot sequences
+
+def gold_registers(c_init, length):
+    x1 = [1] + [0] * 30
+    x2 = [(c_init >> i) & 1 for i in range(31)]
+    for n in range(length - 31):
+        x1.append(x1[n + 3] ^ x1[n])
+        x2.append(x2[n + 3] ^ x2[n + 2] ^ x2[n + 1] ^ x2[n])
+    return x1, x2
+
+
+def test_gold_registers_by_hand():
+    x1, x2 = gold_registers(0, 64)
+    assert x1[31] == 1 and x1[32] == 0 and x1[33] == 0 and x1[34] == 0
+    assert x1[59] == 1 and x1[62] == 1
+    assert not any(x2)
+    _, x2 = gold_registers(1, 64)
+    assert x2[31] == 1 and x2[32] == 0 and x2[59] == 1 and x2[60] == 1
+
+
+def test_gold_offset():
+    for c_init in (0, 1, 0x5A5A5A5, 0x7FFFFFFF):
+        x1, x2 = gold_registers(c_init, 1600 + 100)
+        expect = [x1[n + 1600] ^ x2[n + 1600] for n in range(100)]
+        assert list(tm.gold_c(c_init, 100)) == expect
+
+
+def gf2_power(matrix, exponent):
+    result = np.eye(matrix.shape[0], dtype=np.int64)
+    while exponent:
+        if exponent & 1:
+            result = (result @ matrix) % 2
+        matrix = (matrix @ matrix) % 2
+        exponent >>= 1
+    return result
+
+
+def companion(taps):
+    """State update of x(n + 31) = sum of x(n + t) for t in taps."""
+    matrix = np.zeros((31, 31), dtype=np.int64)
+    for i in range(30):
+        matrix[i, i + 1] = 1
+    for t in taps:
+        matrix[30, t] = 1
+    return matrix
+
+
+def test_gold_against_matrix_power():
+    # jump both registers 1600 steps by a GF(2) matrix power
+    jump1 = gf2_power(companion([0, 3]), 1600)
+    jump2 = gf2_power(companion([0, 1, 2, 3]), 1600)
+    for c_init in (0, 12345, (1 << 10) * 7 * 3 + 1):
+        state1 = jump1 @ np.array([1] + [0] * 30) % 2
+        state2 = jump2 @ np.array([(c_init >> i) & 1 for i in range(31)]) % 2
+        assert list(tm.gold_c(c_init, 31)) == list(state1 ^ state2)
+
+
+def test_gold_linear_in_c_init():
+    a, b = 0x1234567, 0x0ABCDEF
+    left = tm.gold_c(a ^ b, 200) ^ tm.gold_c(0, 200)
+    right = tm.gold_c(a, 200) ^ tm.gold_c(b, 200)
+    assert np.array_equal(left, right)
+
+
+def test_sss_sequences_by_hand():
+    x0 = tm.sss_x0()
+    x1 = tm.sss_x1()
+    assert list(x0[:7]) == [1, 0, 0, 0, 0, 0, 0]
+    assert (x0[7], x0[8], x0[9], x0[10], x0[11], x0[14]) == (1, 0, 0, 1, 0, 1)
+    assert (x1[7], x1[8], x1[13], x1[14], x1[15]) == (1, 0, 1, 1, 0)
+    assert x0.sum() == 64 and x1.sum() == 64
+    assert tm.sss_bits(0)[7] == 0 and tm.sss_bits(0)[10] == 1
+
+
+def test_sss_shifts():
+    # N_ID = 3 * 120 + 2: N_ID1 = 120, m0 = 15 + 10, m1 = 8
+    bits = tm.sss_bits(362)
+    x0 = tm.sss_x0()
+    x1 = tm.sss_x1()
+    for n in (0, 50, 126):
+        assert bits[n] == x0[(n + 25) % 127] ^ x1[(n + 8) % 127]
+
+
+def test_c_init_formulas():
+    # LTE: ns = 1, l = 4, N_ID = 10, normal CP
+    assert tm.crs_c_init(10, 1, 4, 1) == 1024 * (14 + 5) * 21 + 21
+    # PBCH DMRS: ISSB = 2, N_ID = 13
+    assert tm.pbch_c_init(13, 2) == 2048 * 3 * 4 + 64 * 3 + 1
+
+
+def settings_with(**values):
+    regs = tm.reset_registers()
+    regs.update(values)
+    return tm.commit_settings(regs)
+
+
+def test_commit_range_rules():
+    s = settings_with(WINDOW_TILES=0, DELTA=0x7FFF, SEQ=3, PILOTS=0)
+    assert s["window_tiles"] == 256 and s["delta"] == 24576
+    assert s["kind"] == 0 and s["pilot_count"] == 256
+    s = settings_with(WINDOW_TILES=300, DELTA=24576, SEQ=0x07FFFFFE, PILOTS=0xFFFF0001)
+    assert s["window_tiles"] == 256 and s["delta"] == 24576
+    assert (s["kind"], s["ncp"], s["ns"], s["symbol"], s["issb"]) == (2, 1, 31, 15, 7)
+    assert s["pilot_count"] == 1 and s["pilot_start"] == 255
+    assert settings_with(WINDOW_TILES=1)["window_tiles"] == 1
+
+
+def test_pilot_words_sss():
+    ids = list(range(100, 116))
+    s = settings_with(SEQ=1, PILOTS=127, **{"CELL%d" % k: ids[k] for k in range(16)})
+    words = tm.pilot_bits(s, 3)
+    for c in (0, 7, 15):
+        bits = tm.sss_bits(ids[c])
+        for k in (0, 1, 62, 63):
+            n = 64 * 3 + k
+            word = words[k // 2] >> (32 * (k % 2) + 2 * c)
+            assert word & 3 == 3 * bits[n % 127]
+
+
+def test_pilot_words_wrap_in_tile():
+    # P = 100 and START = 5 wrap inside tile 1, at RE 36
+    s = settings_with(SEQ=2 | 3 << 24, PILOTS=100 | 5 << 16, CELL4=77)
+    words = tm.pilot_bits(s, 1)
+    c = tm.gold_c(tm.pbch_c_init(77, 3), 2 * 256)
+    for k in (35, 36, 37):
+        m = 5 + (64 + k) % 100
+        bits = (words[k // 2] >> (32 * (k % 2) + 8)) & 3
+        assert bits == c[2 * m] | c[2 * m + 1] << 1
+
+
+def test_pilot_words_lte():
+    s = settings_with(SEQ=1 << 4 | 6 << 8 | 4 << 16, PILOTS=200 | 10 << 16, CELL0=301)
+    words = tm.pilot_bits(s, 0)
+    c = tm.gold_c(tm.crs_c_init(301, 6, 4, 1), 2 * 80)
+    for k in range(64):
+        bits = (words[k // 2] >> (32 * (k % 2))) & 3
+        assert bits == c[2 * (10 + k)] | c[2 * (10 + k) + 1] << 1
+
+
+# correlator
+
+def test_record_walsh_gram():
+    pilots = walsh_pilots()
+    samples = np.zeros(tm.TILE_RES, dtype=complex)
+    record = tm.tile_record(beats_of(samples), pilot_words_of(pilots),
+                            {"index": 7, "first": 0, "last": 1, "entry": 2}, 100)
+    gram, cn, fields = tm.parse_record(record)
+    for j in range(tm.CELLS):
+        for i in range(j + 1):
+            assert gram[i, j] == ((64, 0) if i == j else (0, 0))
+    assert all(v == (0, 0) for v in cn)
+    assert (fields["mt"], fields["xt"], fields["e"]) == (0, 8, 0)
+    assert (fields["index"], fields["first"], fields["last"]) == (7, 0, 1)
+    assert (fields["entry"], fields["delta"]) == (2, 100)
+
+
+def test_record_matches_float():
+    rng = np.random.default_rng(21)
+    pilots = random_pilots(rng)
+    samples = (rng.integers(-3000, 3000, tm.TILE_RES)
+               + 1j * rng.integers(-3000, 3000, tm.TILE_RES))
+    record = tm.tile_record(beats_of(samples), pilot_words_of(pilots),
+                            {"index": 0, "first": 1, "last": 0, "entry": 0}, 0)
+    gram, cn, fields = tm.parse_record(record)
+    float_gram = (np.conj(pilots) @ pilots.T) / 2
+    corr = np.conj(pilots) @ samples
+    assert gram[3, 9] == (float_gram[3, 9].real, float_gram[3, 9].imag)
+    e = fields["e"]
+    assert max(np.max(np.abs(corr.real)), np.max(np.abs(corr.imag))) >= (1 << (12 + e))
+    for c in range(tm.CELLS):
+        assert cn[c] == (int(corr[c].real) >> e, int(corr[c].imag) >> e)
+    energy = int(np.sum(samples.real ** 2 + samples.imag ** 2))
+    st = fields["xt"] - 8
+    assert fields["mt"] == energy >> st and (energy >> st).bit_length() == 16
+
+
+def test_record_full_scale():
+    pilots = -np.ones((tm.CELLS, tm.TILE_RES)) * (1 + 1j)
+    samples = np.full(tm.TILE_RES, -32768 - 32768j)
+    record = tm.tile_record(beats_of(samples), pilot_words_of(pilots),
+                            {"index": 0, "first": 1, "last": 1, "entry": 0}, 0)
+    _, cn, fields = tm.parse_record(record)
+    assert fields["e"] == 9 and cn[0] == (8192, 0)
+    assert fields["mt"] << (fields["xt"] - 8) == 1 << 37
+
+
 # runner
 
 def main():

@@ -233,3 +233,207 @@ def engine_solve(record_words):
         "D": D,
         "power": power,
     }
+
+
+# registers and the committed set
+
+REGISTER_ADDRESS = {
+    "ID": 0x000,
+    "CTRL": 0x004,
+    "STATUS": 0x008,
+    "CONFIG": 0x00C,
+    "WINDOW_TILES": 0x010,
+    "DELTA": 0x014,
+    "SEQ": 0x018,
+    "PILOTS": 0x01C,
+}
+for _k in range(CELLS):
+    REGISTER_ADDRESS["CELL%d" % _k] = 0x040 + 4 * _k
+
+SETTINGS_MASK = {
+    "WINDOW_TILES": 0x1FF,
+    "DELTA": 0x7FFF,
+    "SEQ": 0x070F1F13,
+    "PILOTS": 0x00FF01FF,
+}
+for _k in range(CELLS):
+    SETTINGS_MASK["CELL%d" % _k] = 0x3FF
+
+
+def reset_registers():
+    return {name: 0 for name in SETTINGS_MASK}
+
+
+def commit_settings(regs):
+    """Committed set from the written registers, with the range rules."""
+    def field(name):
+        return regs.get(name, 0) & SETTINGS_MASK[name]
+
+    window_tiles = field("WINDOW_TILES")
+    seq = field("SEQ")
+    pilots = field("PILOTS")
+    kind = seq & 3
+    count = pilots & 0x1FF
+    return {
+        "cell_id": [field("CELL%d" % k) for k in range(CELLS)],
+        "delta": min(field("DELTA"), DELTA_MAX),
+        "window_tiles": 256 if window_tiles == 0 or window_tiles > 256 else window_tiles,
+        "kind": 0 if kind == 3 else kind,
+        "ncp": (seq >> 4) & 1,
+        "ns": (seq >> 8) & 0x1F,
+        "symbol": (seq >> 16) & 0xF,
+        "issb": (seq >> 24) & 7,
+        # COUNT above 256 is not given a rule; we take it as 256 like 0
+        "pilot_count": 256 if count == 0 or count > 256 else count,
+        "pilot_start": (pilots >> 16) & 0xFF,
+    }
+
+
+# pilot sequences
+
+def gold_c(c_init, n_bits):
+    """c(0 .. n_bits-1) of the length-31 Gold sequence, written plainly."""
+    nc = 1600
+    total = nc + n_bits
+    x1 = [0] * (total + 31)
+    x2 = [0] * (total + 31)
+    x1[0] = 1
+    for i in range(31):
+        x2[i] = (c_init >> i) & 1
+    for n in range(total):
+        x1[n + 31] = (x1[n + 3] + x1[n]) % 2
+        x2[n + 31] = (x2[n + 3] + x2[n + 2] + x2[n + 1] + x2[n]) % 2
+    return np.array([(x1[n + nc] + x2[n + nc]) % 2 for n in range(n_bits)], dtype=np.uint8)
+
+
+def sss_x0():
+    x = [1, 0, 0, 0, 0, 0, 0]
+    for i in range(127 - 7):
+        x.append((x[i + 4] + x[i]) % 2)
+    return np.array(x, dtype=np.uint8)
+
+
+def sss_x1():
+    x = [1, 0, 0, 0, 0, 0, 0]
+    for i in range(127 - 7):
+        x.append((x[i + 1] + x[i]) % 2)
+    return np.array(x, dtype=np.uint8)
+
+
+def sss_bits(n_id):
+    """The SSS bit x0 xor x1 for n = 0 .. 126; d(n) is 1 - 2 times it."""
+    n_id1 = n_id // 3
+    n_id2 = n_id % 3
+    m0 = 15 * (n_id1 // 112) + 5 * n_id2
+    m1 = n_id1 % 112
+    x0 = sss_x0()
+    x1 = sss_x1()
+    n = np.arange(127)
+    return x0[(n + m0) % 127] ^ x1[(n + m1) % 127]
+
+
+def crs_c_init(n_id, ns, symbol, ncp):
+    return ((1 << 10) * (7 * (ns + 1) + symbol + 1) * (2 * n_id + 1)
+            + 2 * n_id + ncp) & 0x7FFFFFFF
+
+
+def pbch_c_init(n_id, issb):
+    return ((1 << 11) * (issb + 1) * (n_id // 4 + 1)
+            + (1 << 6) * (issb + 1) + n_id % 4) & 0x7FFFFFFF
+
+
+# largest element index: START (255) + COUNT (256) - 1
+GOLD_ELEMENTS = 511
+
+_sequence_cache = {}
+
+
+def cell_sequence(settings, n_id):
+    """(bI, bQ) arrays indexed by sequence element for one cell."""
+    kind = settings["kind"]
+    if kind == 1:
+        key = (1, n_id)
+    elif kind == 2:
+        key = (2, pbch_c_init(n_id, settings["issb"]))
+    else:
+        key = (0, crs_c_init(n_id, settings["ns"], settings["symbol"], settings["ncp"]))
+    if key not in _sequence_cache:
+        if kind == 1:
+            bits = sss_bits(n_id)
+            _sequence_cache[key] = (bits, bits)
+        else:
+            c = gold_c(key[1], 2 * GOLD_ELEMENTS)
+            _sequence_cache[key] = (c[0::2], c[1::2])
+    return _sequence_cache[key]
+
+
+def pilot_bits(settings, tile_index):
+    """The 32 pilot words of tile tile_index of a window."""
+    count = settings["pilot_count"]
+    start = settings["pilot_start"]
+    n = TILE_RES * tile_index + np.arange(TILE_RES)
+    element = start + n % count
+    if settings["kind"] == 1:
+        element %= 127
+
+    words = [0] * TILE_BEATS
+    for c, n_id in enumerate(settings["cell_id"]):
+        seq_i, seq_q = cell_sequence(settings, n_id)
+        pair = seq_i[element] | (seq_q[element] << 1)
+        for b in range(TILE_BEATS):
+            words[b] |= int(pair[2 * b]) << (2 * c)
+            words[b] |= int(pair[2 * b + 1]) << (32 + 2 * c)
+    return words
+
+
+def pilot_point(word, cell, half):
+    bits = (word >> (32 * half + 2 * cell)) & 3
+    return 1 - 2 * (bits & 1), 1 - 2 * (bits >> 1)
+
+
+# correlator and Gram
+
+def tile_record(re_beats, pilot_words, desc, delta):
+    """The 43-word record that the correlator writes for one tile."""
+    samples = []
+    pilots = [[] for _ in range(CELLS)]
+    for beat, word in zip(re_beats, pilot_words):
+        for half in range(2):
+            samples.append(unpack_complex(beat >> (32 * half), 16))
+            for c in range(CELLS):
+                pilots[c].append(pilot_point(word, c, half))
+
+    # conj(p_i) y, with (a - jb)(yI + j yQ)
+    corr = []
+    for c in range(CELLS):
+        re = im = 0
+        for (a, b), (y_re, y_im) in zip(pilots[c], samples):
+            re += a * y_re + b * y_im
+            im += a * y_im - b * y_re
+        corr.append((re, im))
+
+    # conj(p_i) p_j / 2
+    gram = {}
+    for j in range(CELLS):
+        for i in range(j + 1):
+            re = im = 0
+            for (a, b), (c, d) in zip(pilots[i], pilots[j]):
+                re += a * c + b * d
+                im += a * d - b * c
+            gram[i, j] = (re // 2, im // 2)
+
+    energy = sum(y_re * y_re + y_im * y_im for y_re, y_im in samples)
+
+    # One full-scale case fits no exponent: every RE at -2^15 on both components
+    # against the pilot -1-j gives 2^22, so e stops at 9 and cn reads 2^13.
+    e = 0
+    high = max(max(re, im) for re, im in corr)
+    low = min(min(re, im) for re, im in corr)
+    while e < 9 and ((high >> e) > (1 << 13) - 1 or (low >> e) < -(1 << 13)):
+        e += 1
+    cn = [(re >> e, im >> e) for re, im in corr]
+
+    st = max(0, energy.bit_length() - 16)
+    header = record_header(energy >> st, st + 8, e, desc["index"], desc["first"],
+                           desc["last"], desc["entry"], delta)
+    return make_record(gram, cn, header)
