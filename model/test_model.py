@@ -356,6 +356,163 @@ def test_record_full_scale():
     assert fields["mt"] << (fields["xt"] - 8) == 1 << 37
 
 
+# C/I values
+
+def test_log_table():
+    assert tm.LOG_TABLE[0] == 0 and tm.LOG_TABLE[32] == 150 and tm.LOG_TABLE[63] == 253
+    assert tm.log_q8(1) == 0 and tm.log_q8(2) == 256 and tm.log_q8(3) == 256 + 150
+    assert tm.log_q8(1 << 20 | 1 << 19) == 20 * 256 + 150
+
+
+def test_ci_rules():
+    assert tm.ci_byte(0, 20, 0, 8) == -128
+    assert tm.ci_byte(0, 20, 100, 8) == -128
+    assert tm.ci_byte(100, 8, 100, 8) == 127
+    assert tm.ci_byte(100, 8, 50, 8) == 127
+    # E_k = E_tot / 2 reads 0 dB, E_k = E_tot / 11 reads -10 dB
+    assert tm.ci_byte(1 << 14, 9, 1 << 14, 10) == 0
+    assert tm.ci_byte(1000, 8, 11000, 8) == -20
+    assert tm.ci_byte(1, 1, 60000, 38) == -128
+
+
+def test_clean_cell_reads_high():
+    # The reciprocal square root reads low by up to 2^-11 and enters E_k four
+    # times, so a clean cell reads about +27 dB, not the +63.5 dB ceiling.
+    rng = np.random.default_rng(31)
+    for amplitude in (100, 1000, 8000):
+        pilots = random_pilots(rng)
+        result = one_tile(pilots, amplitude * pilots[4], 0)
+        assert ci_of_tile(result, 4) >= 50
+        assert max(result["energy"][:4] + result["energy"][5:]) == 0
+
+
+def test_two_equal_orthogonal_cells():
+    pilots = walsh_pilots()
+    for amplitude in (100, 1000, 5000):
+        result = one_tile(pilots, amplitude * (pilots[2] + pilots[9]), 0)
+        assert abs(ci_of_tile(result, 2)) <= 1 and abs(ci_of_tile(result, 9)) <= 1
+
+
+def test_silent_tile():
+    rng = np.random.default_rng(32)
+    pilots = random_pilots(rng)
+    loud = one_tile(pilots, 500 * pilots[1] + 300 * pilots[6], 64, index=0, last=0)
+    silent = one_tile(pilots, np.zeros(tm.TILE_RES), 64, index=1, first=0)
+    assert silent["mt"] == 0 and max(silent["energy"]) == 0
+    beats = tm.window_packet(0, [loud, silent])
+    assert beats[11] == (1, 0x8080808080808080)
+
+
+def test_delta_pulls_energy_down():
+    pilots = walsh_pilots()
+    plain = one_tile(pilots, 1000 * pilots[0], 0)
+    loaded = one_tile(pilots, 1000 * pilots[0], 4096)
+    ratio = (loaded["energy"][0] << loaded["xe"]) / (plain["energy"][0] << plain["xe"])
+    assert abs(ratio - (64 / 128) ** 2) < 0.01
+
+
+# accumulator and ranking
+
+def test_rank_ties_to_lower_index():
+    sums = [5] * 16
+    sums[9] = 7
+    sums[3] = 7
+    assert tm.rank(sums) == [3, 9, 0, 1, 2, 4, 5, 6]
+
+
+def test_wideband_alignment():
+    result = {"energy": [1000] * 15 + [0], "xe": 3}
+    assert tm.wideband_add([0] * 16, result)[0] == 1000 >> 5
+    result["xe"] = 40
+    sums = tm.wideband_add([tm.SUM_MAX - 5] + [0] * 15, result)
+    assert sums[0] == tm.SUM_MAX and sums[1] == 1000 << 32
+
+
+def test_wideband_sum_passes_2_32():
+    pilots = walsh_pilots()
+    strong = one_tile(pilots, 4000 * pilots[5] + 700 * pilots[8], 16)
+    tiles = [strong] * 256
+    beats = tm.window_packet(0, tiles)
+    term = tm.aligned_energy(strong["energy"][5], strong["xe"])
+    assert beats[1][1] & 0xF == 5
+    assert beats[2][1] == 256 * term
+    assert beats[2][1] > 1 << 32 and beats[2][1] < tm.SUM_MAX
+    assert beats[0][1] == 256 << 16 | 0x544E << 48
+    assert len(beats) == 10 + 256 and beats[-1][0] == 1
+
+
+# whole block
+
+CELL_WRITES = ["W %03X %08X" % (0x40 + 4 * k, 6 * k + 1) for k in range(16)]
+
+
+def tile_lines(rng, first):
+    lines = []
+    for b in range(32):
+        data = int(rng.integers(0, 1 << 63)) & 0x0FFF0FFF0FFF0FFF
+        lines.append("B %d %d %016X" % (int(first and b == 0), int(b == 31), data))
+    return lines
+
+
+def test_window_tiles_one():
+    rng = np.random.default_rng(41)
+    lines = CELL_WRITES + ["W 010 00000001", "W 004 00000001"]
+    for _ in range(3):
+        lines += tile_lines(rng, True)
+    beats = tm.run_stream(lines + ["E"])
+    assert len(beats) == 3 * 11
+    for w in range(3):
+        header = beats[11 * w][1]
+        assert header & 0xFFFF == w and (header >> 16) & 0x1FF == 1
+        assert beats[11 * w + 10][0] == 1
+
+
+def test_window_tiles_zero_acts_as_256():
+    rng = np.random.default_rng(42)
+    lines = CELL_WRITES + ["W 010 00000000", "W 004 00000001"]
+    for t in range(256):
+        lines += tile_lines(rng, t == 0)
+    block = tm.Block()
+    block.run(lines[:-32])
+    assert block.output == []
+    beats = block.run(lines[-32:])
+    assert len(beats) == 266 and (beats[0][1] >> 16) & 0x1FF == 256
+
+
+def test_framing_rules():
+    rng = np.random.default_rng(43)
+    lines = CELL_WRITES + ["W 010 00000002", "W 004 00000001"]
+    lines += tile_lines(rng, False)[:13]
+    lines += tile_lines(rng, True) + tile_lines(rng, False)
+    block = tm.Block()
+    block.run(lines)
+    assert len(block.output) == 12 and not block.framing
+
+    # missing tuser: dropped until the next tuser
+    block.run(tile_lines(rng, False))
+    assert block.framing and block.seeking
+    block.framing = False
+
+    # early tuser and a wrong tlast keep the window's length
+    window = tile_lines(rng, True) + tile_lines(rng, True)
+    window[5] = window[5][:4] + "1" + window[5][5:]
+    block.run(window)
+    assert block.framing and len(block.output) == 24
+
+
+def test_commit_after_tuser_applies_to_next_window():
+    rng = np.random.default_rng(44)
+    first = tile_lines(rng, True)
+    second = tile_lines(rng, True)
+    base = CELL_WRITES + ["W 010 00000001", "W 004 00000001"]
+    late = base + first[:1] + ["W 014 00001000", "W 004 00000001"] + first[1:] + second
+    early = base + ["W 014 00001000"] + first + ["W 004 00000001"] + second
+    assert tm.run_stream(late) == tm.run_stream(early)
+    plain = tm.run_stream(base + first + second)
+    assert tm.run_stream(late)[:11] == plain[:11]
+    assert tm.run_stream(late)[11:] != plain[11:]
+
+
 # runner
 
 def main():

@@ -437,3 +437,188 @@ def tile_record(re_beats, pilot_words, desc, delta):
     header = record_header(energy >> st, st + 8, e, desc["index"], desc["first"],
                            desc["last"], desc["entry"], delta)
     return make_record(gram, cn, header)
+
+
+# accumulator
+
+def aligned_energy(mantissa, xe):
+    if xe >= 8:
+        term = mantissa << (xe - 8)
+    else:
+        term = mantissa >> (8 - xe)
+    return min(term, SUM_MAX)
+
+
+def wideband_add(sums, result):
+    """Add one tile's aligned energies to the 16 wideband sums."""
+    return [min(total + aligned_energy(mantissa, result["xe"]), SUM_MAX)
+            for total, mantissa in zip(sums, result["energy"])]
+
+
+# ranker and C/I mapper
+
+def rank(sums):
+    """Cells of the 8 largest sums, ties to the lower cell index."""
+    return sorted(range(CELLS), key=lambda k: (-sums[k], k))[:RANKED]
+
+
+LOG_TABLE = [math.floor(256 * math.log2(1 + f / 64) + 0.5) for f in range(64)]
+
+
+def log_q8(value):
+    top = value.bit_length() - 1
+    if top >= 6:
+        fraction = (value >> (top - 6)) & 0x3F
+    else:
+        fraction = (value << (6 - top)) & 0x3F
+    return 256 * top + LOG_TABLE[fraction]
+
+
+def ci_byte(mk, xe, mt, xt):
+    """C/I of one cell in one tile, in 0.5 dB steps, as a signed value."""
+    if mk == 0:
+        return -128
+    a = mk << xe
+    b = mt << xt
+    if b <= a:
+        return 127
+    value = ((log_q8(a) - log_q8(b - a)) * 6165 + (1 << 17)) >> 18
+    return max(-128, min(127, value))
+
+
+# result packet
+
+def window_packet(number, tile_results):
+    """(tlast, tdata) beats of one window's packet."""
+    sums = [0] * CELLS
+    for result in tile_results:
+        sums = wideband_add(sums, result)
+    order = rank(sums)
+
+    beats = [(number & 0xFFFF) | (len(tile_results) & 0x1FF) << 16 | PACKET_MARK << 48]
+    beats.append(sum(cell << (4 * r) for r, cell in enumerate(order)))
+    beats.extend(sums[cell] for cell in order)
+    for result in tile_results:
+        word = 0
+        for r, cell in enumerate(order):
+            value = ci_byte(result["energy"][cell], result["xe"], result["mt"], result["xt"])
+            word |= (value & 0xFF) << (8 * r)
+        beats.append(word)
+    return [(int(i == len(beats) - 1), beat) for i, beat in enumerate(beats)]
+
+
+# whole block at the port level
+
+def parse_command(line):
+    fields = line.split()
+    if fields[0] == "W":
+        return ("W", int(fields[1], 16), int(fields[2], 16))
+    if fields[0] == "B":
+        return ("B", int(fields[1]), int(fields[2]), int(fields[3], 16))
+    if fields[0] == "I":
+        return ("I", int(fields[1], 16))
+    if fields[0] == "E":
+        return ("E",)
+    raise ValueError("unknown command: %s" % line)
+
+
+class Block:
+    """Port-level behaviour of tni for an ordered list of commands.
+
+    Timing is not modelled, so a soft reset, whose effect on windows in
+    flight depends on timing, is refused.
+    """
+
+    def __init__(self):
+        self.written = reset_registers()
+        self.committed = commit_settings(self.written)
+        self.framing = False
+        self.seeking = True
+        self.window = None
+        self.windows_started = 0
+        self.windows_reported = 0
+        self.output = []
+
+    def write(self, address, data):
+        address &= 0xFFC
+        if address == REGISTER_ADDRESS["CTRL"]:
+            if data & 2:
+                raise NotImplementedError("soft reset is timing dependent")
+            if data & 1:
+                self.committed = commit_settings(self.written)
+            return
+        if address == REGISTER_ADDRESS["STATUS"]:
+            if data & 1:
+                self.framing = False
+            return
+        for name, mask in SETTINGS_MASK.items():
+            if REGISTER_ADDRESS[name] == address:
+                self.written[name] = data & mask
+
+    def start_window(self):
+        # Entries are taken and released in order, so the entry is the
+        # window's count modulo the queue depth.
+        self.window = {
+            "settings": self.committed,
+            "entry": self.windows_started % 4,
+            "tiles": [],
+            "beats": [],
+        }
+        self.windows_started += 1
+
+    def beat(self, tuser, tlast, tdata):
+        window = self.window
+        if window is not None and len(window["tiles"]) == window["settings"]["window_tiles"]:
+            window = self.window = None
+            if not tuser:
+                self.framing = True
+                self.seeking = True
+                return
+        if window is None:
+            if not tuser:
+                return
+            self.seeking = False
+            self.start_window()
+            window = self.window
+        elif tuser and (window["beats"] or window["tiles"]):
+            self.framing = True
+
+        window["beats"].append(tdata)
+        if tlast != (len(window["beats"]) == TILE_BEATS):
+            self.framing = True
+        if len(window["beats"]) == TILE_BEATS:
+            self.finish_tile(window)
+
+    def finish_tile(self, window):
+        settings = window["settings"]
+        index = len(window["tiles"])
+        desc = {
+            "index": index,
+            "first": int(index == 0),
+            "last": int(index == settings["window_tiles"] - 1),
+            "entry": window["entry"],
+        }
+        record = tile_record(window["beats"], pilot_bits(settings, index), desc,
+                             settings["delta"])
+        window["tiles"].append(engine_solve(record))
+        window["beats"] = []
+        if desc["last"]:
+            self.output.extend(window_packet(self.windows_reported, window["tiles"]))
+            self.windows_reported += 1
+
+    def run(self, commands):
+        for command in commands:
+            if isinstance(command, str):
+                command = parse_command(command)
+            if command[0] == "W":
+                self.write(command[1], command[2])
+            elif command[0] == "B":
+                self.beat(command[1], command[2], command[3])
+            elif command[0] == "E":
+                break
+        return self.output
+
+
+def run_stream(commands):
+    """Result beats (tlast, tdata) of the block for a command list."""
+    return Block().run(commands)
