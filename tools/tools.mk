@@ -4,3 +4,59 @@
 # simulation: four-state, compiled and run at once
 SIMULATE ?= poppy sim --threads 4
 SIM_SEED ?= 1
+
+# synthesis: $(call synthesize,OUT_DIR,ENGINES,RTL_FILES)
+SYNTH_THREADS ?= 8
+SYNTH_SCRIPT := tools/synth.tcl
+synthesize = gatesyn $(SYNTH_SCRIPT) top=tni engines=$(2) out=$(1) \
+  threads=$(SYNTH_THREADS) "files=$(3)" "libs=$(SYNTH_LIBS)" \
+  "macro_libs=$(MACRO_LIBS)" "lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+  sdc=$(FUNC_SDC) > $(1)/synth.log 2>&1
+
+# place and route: OpenROAD's command line and Tcl
+PNR_THREADS ?= 4
+PNR ?= laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
+
+# pictures and anything that needs OpenROAD itself
+OPENROAD ?= openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
+
+# equivalence of a netlist with the RTL
+# $(call equivalence,WORK_DIR,NETLIST,STAGES_DIR,ENGINES)
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real build folder with everything copied one level below. The scan outputs
+# come off both sides, and scan_en is held at 0.
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 1800
+equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
+  cp -r $(3) $(1)/in/stages && \
+  perl -0777 -pe '$(DROP_SCAN_OUT)' $(2) > $(1)/in/net.v && \
+  gatesyn ref --top tni -G ENGINES=$(4) --remove-port scan_out \
+    $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
+    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
+    > $(1)/ref.log 2>&1 && \
+  printf '%s\n' $(EQUIV_JOB_LINES) "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS) $(MACRO_LIBS)))]" \
+    > $(1)/job.yaml && \
+  cd $$(realpath $(1)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; grep -h 'Verdict' eqcheck.log; exit $$status; }
+
+DROP_SCAN_OUT = s{(module\s+tni\s*\()(.*?)(\);)}{$$1 . join(", ", grep { $$_ ne "scan_out" } split(/\s*,\s*/, $$2)) . $$3}se; \
+  s{\boutput(\s+\[[^\]]*\])?\s+scan_out;}{wire$$1 scan_out;}
+
+space := $(subst ,, )
+comma := ,
+EQUIV_JOB_LINES = \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: 'tni'" \
+  "verilog_design2_top: 'tni'" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "hints: ['in/stages']" \
+  "threads: $(EQUIV_THREADS)" \
+  "budget_wall_s: $(EQUIV_WALL_S)" \
+  "report_json: report.json"
