@@ -3,9 +3,80 @@
 SHELL := /bin/bash
 BUILD ?= build
 
+RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+
+# size parameter, set from the first synthesis
+ENGINES ?= 6
+
+# platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+MACROS := fakeram7_256x32 fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+
+# $(call cell_libs,VT,CORNER)
+cell_libs = \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz
+
+SYNTH_VTS ?= RVT LVT
+FLOW_VTS ?= RVT LVT SLVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(call cell_libs,$(vt),SS))
+SS_LIBS := $(foreach vt,$(FLOW_VTS),$(call cell_libs,$(vt),SS))
+TT_LIBS := $(foreach vt,$(FLOW_VTS),$(call cell_libs,$(vt),TT))
+FF_LIBS := $(foreach vt,$(FLOW_VTS),$(call cell_libs,$(vt),FF))
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# constraints
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
 include tools/tools.mk
 
-RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
+.PHONY: all synth equiv signoff-bench signoff-early lock clean-synth
+
+all: synth
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/tni.v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk design.json
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(ENGINES),$(RTL_FILES))
+	cat $(SYNTH_DIR)/unit_cells.txt
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+# equivalence of the last netlist with the RTL; the flow points EQUIV_NETLIST
+# at its own last netlist
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := $(BUILD)/equiv
+
+equiv: $(EQUIV_NETLIST)
+	$(call equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(ENGINES))
+
+# sign-off groups used while working; a whole run is 'make signoff'
+lock:
+	signoff lock
+
+signoff-bench:
+	signoff run signoff/tni.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+signoff-early:
+	signoff run signoff/tni.toml --early $(EARLY_INPUT)
 
 # rule blocks kept beside what they build
 -include model/model.mk
