@@ -247,8 +247,7 @@ REGISTER_ADDRESS = {
     "SEQ": 0x018,
     "PILOTS": 0x01C,
 }
-for _k in range(CELLS):
-    REGISTER_ADDRESS["CELL%d" % _k] = 0x040 + 4 * _k
+REGISTER_ADDRESS.update({"CELL%d" % k: 0x040 + 4 * k for k in range(CELLS)})
 
 SETTINGS_MASK = {
     "WINDOW_TILES": 0x1FF,
@@ -256,8 +255,7 @@ SETTINGS_MASK = {
     "SEQ": 0x070F1F13,
     "PILOTS": 0x00FF01FF,
 }
-for _k in range(CELLS):
-    SETTINGS_MASK["CELL%d" % _k] = 0x3FF
+SETTINGS_MASK.update({"CELL%d" % k: 0x3FF for k in range(CELLS)})
 
 
 def reset_registers():
@@ -482,6 +480,7 @@ def ci_byte(mk, xe, mt, xt):
     b = mt << xt
     if b <= a:
         return 127
+    # rounding constant added to the scaled log difference before the shift
     value = ((log_q8(a) - log_q8(b - a)) * 6165 + (1 << 17)) >> 18
     return max(-128, min(127, value))
 
@@ -536,6 +535,7 @@ class Block:
         self.seeking = True
         self.window = None
         self.windows_started = 0
+        # the first window after reset is number 0
         self.windows_reported = 0
         self.output = []
 
@@ -616,6 +616,7 @@ class Block:
                 self.beat(command[1], command[2], command[3])
             elif command[0] == "E":
                 break
+        # a window still short of tiles at the end never closes and gives no packet
         return self.output
 
 
