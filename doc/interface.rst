@@ -103,7 +103,7 @@ address     name              access  fields
                                       ``[4] NCP`` (LTE: 1 normal, 0 extended cyclic prefix),
                                       ``[12:8] NS`` (LTE slot 0 to 19), ``[19:16] L`` (LTE symbol 0 to 13),
                                       ``[26:24] ISSB`` (NR SS block index 0 to 7)
-0x01C       ``PILOTS``        RW      ``[8:0] COUNT`` (pilot REs an occurrence, 1 to 256, 0 acts as 256),
+0x01C       ``PILOTS``        RW      ``[8:0] COUNT`` (pilot REs an occurrence, 1 to 256; 0 and values above 256 act as 256),
                                       ``[23:16] START`` (first sequence index)
 0x040+4k    ``CELLk``         RW      ``[9:0] ID`` of candidate cell k, k from 0 to 15
 ==========  ================  ======  =======================================================================

@@ -59,7 +59,8 @@ starts afterwards uses it. A window start between two register writes
 therefore never sees a mix of old and new settings.
 
 Every accepted ``tuser`` beat copies the committed set into a four-entry
-window queue. A tuser beat is held off (``s_axis_re_tready`` low while it is
+window queue. Windows are numbered from 0 at reset, and window ``n`` takes
+entry ``n mod 4``. A tuser beat is held off (``s_axis_re_tready`` low while it is
 the next beat) while the queue is full. Every tile carries the number of its
 queue entry, and each unit reads its own window's entry, so up to four windows
 can be in flight with different settings. A ``tuser`` beat accepted on the
@@ -129,7 +130,7 @@ element
 * ``m = START + (n mod P)`` for LTE CRS and PBCH DMRS, and
 * ``(START + (n mod P)) mod 127`` as the SSS index.
 
-``P`` (``PILOTS.COUNT``, 1 to 256, 0 taken as 256) is the number of pilot REs
+``P`` (``PILOTS.COUNT``, 1 to 256, 0 and values above 256 taken as 256) is the number of pilot REs
 in one occurrence, and ``START`` (``PILOTS.START``, 0 to 255) is the first
 sequence index used. For LTE CRS at 20 MHz, ``P = 200`` and ``START = 10``
 (``m' = m + 110 - 100``). For the SSS, ``P = 127`` and ``START = 0``, so an
@@ -218,7 +219,9 @@ and every pair ``i <= j`` (136 pairs):
 
 After the 32nd beat it normalises the correlations with one tile exponent
 ``e``: the smallest ``e`` from 0 to 9 for which every component of every
-``c_i`` shifted right arithmetically by ``e`` lies in ``[-2^13, 2^13 - 1]``.
+``c_i`` shifted right arithmetically by ``e`` lies in ``[-2^13, 2^13 - 1]``,
+or 9 if none does. The only value that fits no ``e`` is ``2^22`` (every RE at
+-2^15 against a pilot of -1-j), which gives ``cn = 2^13`` at ``e = 9``.
 The normalised ``cn_i = c_i >>> e`` keeps two bits of headroom in its 16-bit
 field for the solver. The total energy is held as a mantissa and exponent:
 ``st = max(0, bitlength(E_tot) - 16)``, ``mt = E_tot >> st`` and
@@ -312,8 +315,10 @@ For ``Dj`` in Q.24 (from ``2^18`` to below ``2^27``): ``p = floor(log2 Dj)``,
   ``y1 = (y0 (3 2^15 - t)) >> 16``.
 * ``r_j = y1 >> (3 + h2 / 2)``.
 
-All shifts here are of non-negative values. The relative error of ``r_j`` is
-below ``2^-11``.
+All shifts here are of non-negative values and truncate. The Newton step
+leaves ``r_j`` slightly low: its relative error is below ``2^-11`` for ``Dj``
+under ``2^24``, and above that the last bit of ``r_j`` dominates (up to
+``8 x 10^-4`` at ``h2 = 2``).
 
 Tile energies
 ~~~~~~~~~~~~~
@@ -323,7 +328,7 @@ cell ``k`` over the tile is ``E_k = 32 |x_k|^2`` in the correlation's scale,
 which is ``P_k 2^(2e - 7)`` in the scale of the received REs; ``E_tot`` is on
 the same scale. The engine sends the 16 energies with one shared exponent:
 ``s = max(0, bitlength(max_k P_k) - 16)``, ``mk = P_k >> s`` and
-``XE = 2e - 7 + s + 8`` (the stored exponent is biased by 8, from 1 to 41).
+``XE = 2e - 7 + s + 8`` (the stored exponent is biased by 8, from 1 to 35).
 
 The factor 32 comes from ``|p|^2 = 2`` over 64 REs against the halved Gram:
 with ``y = sum_k h_k p_k``, ``c = 2 G h``, the solve gives ``x = 2 h``, and the
@@ -381,14 +386,19 @@ Exactly, with ``a = mk << XE`` and ``b = mt << XT`` (both in units of
 1. If ``mk = 0``, the value is -128. This comes first, so a silent tile
    (``E_tot = 0``) reads -64 dB for every cell.
 2. Else, if ``b <= a``, the value is 127.
-3. Else it is ``clamp(-128, 127, (Lg(a) - Lg(b - a)) 6165 + 2^17) >>> 18)``, with
+3. Else it is ``clamp(-128, 127, ((Lg(a) - Lg(b - a)) 6165 + 2^17) >>> 18)``, with
    ``Lg(v) = 256 floor(log2 v) + F[f]``, where ``f`` is the six bits below
    ``v``'s leading one (zeros fill in below bit 0) and
    ``F[f] = round(256 log2(1 + f / 64))``. The constant 6165 is
    ``20 log10(2)`` in units of ``2^-10``.
 
-So one clean cell with ``DELTA`` = 0 reads near +63.5 dB, two equal cells with
-orthogonal pilots read 0 dB, and a window of noise alone reads well below 0 dB.
+Two equal cells with orthogonal pilots read 0 dB, and a window of noise alone
+reads well below 0 dB. One clean cell with ``DELTA`` = 0 reads +63.5 dB only
+where the rounding leaves ``E_k >= E_tot``. Otherwise its C/I is set by the
+solver's 16-bit precision: the residual ``E_tot - E_k`` is then a rounding
+error of about ``2^-9`` to ``2^-11`` of ``E_tot``, and the cell reads between
+about +27 and +33 dB. Any reading above +25 dB should be taken as "no
+measurable interference".
 
 The two 256x64 C/I buffers alternate between the mapper and the output.
 
@@ -401,7 +411,7 @@ Each window gives one packet: 10 header beats, then one beat per tile.
 ==========  =================================================================
 beat        contents
 ==========  =================================================================
-0           ``[15:0]`` window number (counted from reset, modulo 2^16),
+0           ``[15:0]`` window number (from 0 at reset, modulo 2^16),
             ``[24:16]`` tile count, ``[63:48]`` ``0x544E``, the rest zero
 1           ``[4 r + 3 : 4 r]`` cell index of rank ``r``, ``r`` from 0 to 7
 2 to 9      wideband sum of rank ``beat - 2`` in ``[47:0]``
