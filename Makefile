@@ -38,19 +38,33 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
+# stage outputs; the flow's rule block may point EQUIV_NETLIST and
+# EARLY_INPUT at its own last netlist and placed DEF
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/tni.v
+FLOW_DIR := $(BUILD)/flow
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := $(BUILD)/equiv
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
+
+# rule blocks kept beside what they build
+-include model/model.mk
+-include tb/bench.mk
+-include $(wildcard tests/unit/*/unit.mk)
+-include flow/flow.mk
 
 .PHONY: all synth equiv signoff-bench signoff-early lock clean-synth
 
 all: synth
 
 # synthesis
-SYNTH_DIR := $(BUILD)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/tni.v
-
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk design.json
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) design.json
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(ENGINES),$(RTL_FILES))
 	cat $(SYNTH_DIR)/unit_cells.txt
@@ -58,11 +72,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk design
 clean-synth:
 	rm -rf $(SYNTH_DIR)
 
-# equivalence of the last netlist with the RTL; the flow points EQUIV_NETLIST
-# at its own last netlist
-EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR := $(BUILD)/equiv
-
+# equivalence of the last netlist with the RTL
 equiv: $(EQUIV_NETLIST)
 	$(call equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(ENGINES))
 
@@ -73,13 +83,6 @@ lock:
 signoff-bench:
 	signoff run signoff/tni.toml --only lock,design,bench --out $(BUILD)/signoff-bench
 
-EARLY_INPUT ?= $(SYNTH_NETLIST)
-
 signoff-early:
-	signoff run signoff/tni.toml --early $(EARLY_INPUT)
+	signoff run signoff/tni.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
-# rule blocks kept beside what they build
--include model/model.mk
--include tb/bench.mk
--include $(wildcard tests/unit/*/unit.mk)
--include flow/flow.mk
