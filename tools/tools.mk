@@ -4,6 +4,9 @@
 # simulation: four-state, compiled and run at once
 SIMULATE ?= poppy sim --threads 4
 SIM_SEED ?= 1
+# a run with the seed above, and a parameter of the top set from the command line
+SIMULATE_SEEDED = $(SIMULATE) --seed $(SIM_SEED)
+sim_parameter = -G $(1)=$(2)
 
 # synthesis: $(call synthesize,OUT_DIR,ENGINES,RTL_FILES)
 SYNTH_THREADS ?= 8
