@@ -1,0 +1,240 @@
+// Power accumulator. Tile results are taken from the engines in tile order,
+// written at their tile index into the set being filled, and their energies
+// are added one cell a cycle into the 16 wideband sums, which rotate past a
+// single adder. The tile with the last flag closes the window: its sums are
+// copied into the closed registers and offered to the ranker, and filling
+// moves to the other set once the ranker has handed that one back.
+module tni_accum
+  import tni_pkg::*;
+#(
+  parameter int ENGINES = 6
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+
+  input  logic [ENGINES-1:0]         res_valid,
+  output logic [ENGINES-1:0]         res_ready,
+  input  tile_result_t [ENGINES-1:0] res,
+
+  output logic                       win_valid,
+  input  logic                       win_done,
+  output window_close_t              win,
+
+  input  logic                       acc_rd_en,
+  input  logic [7:0]                 acc_rd_addr,
+  output logic [383:0]               acc_rd_data
+);
+
+  localparam int POINTER_BITS = $clog2(ENGINES);
+  localparam logic [47:0] SUM_MAX = '1;
+
+  typedef enum logic [1:0] {
+    TAKE,
+    ADD,
+    CLOSE
+  } state_t;
+
+  state_t state;
+  logic [POINTER_BITS-1:0] engine;
+  logic [ENGINES-1:0] ready;
+  logic [4:0] step;
+  logic fill_set;
+  logic fresh;
+
+  logic [CELLS-1:0][15:0] energy;
+  logic [5:0] xe;
+  logic [15:0] mt;
+  logic [5:0] xt;
+  logic [7:0] index;
+  logic last;
+  logic [47:0] term;
+  logic [CELLS-1:0][47:0] fill_sums;
+
+  logic closed_valid;
+  logic closed_set;
+  logic [8:0] closed_tiles;
+  logic [CELLS-1:0][47:0] closed_sums;
+
+  // clock gate
+  logic gated_clk;
+  logic busy;
+
+  assign busy = state != TAKE;
+
+  tni_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (busy | (|res_valid) | win_done | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // energy aligned by the tile exponent, saturating at 48 bits
+  function automatic logic [47:0] align(input logic [15:0] mantissa, input logic [5:0] exponent);
+    logic [79:0] shifted;
+    shifted = {64'd0, mantissa} << exponent;
+    if (shifted[79:56] != '0) begin
+      return SUM_MAX;
+    end
+    return shifted[55:8];
+  endfunction
+
+  function automatic logic [47:0] add_saturate(input logic [47:0] total, input logic [47:0] addend);
+    logic [48:0] wide;
+    wide = {1'b0, total} + {1'b0, addend};
+    if (wide[48]) begin
+      return SUM_MAX;
+    end
+    return wide[47:0];
+  endfunction
+
+  // result taken from the engine whose turn it is
+  logic take;
+  tile_result_t taken;
+
+  assign take = |(res_valid & ready);
+  assign taken = res[engine];
+  assign res_ready = ready & {ENGINES{~rst}};
+
+  // control
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      state <= TAKE;
+      engine <= '0;
+      ready <= ENGINES'(1);
+      step <= '0;
+      fill_set <= 1'b0;
+      fresh <= 1'b1;
+      closed_valid <= 1'b0;
+      closed_set <= 1'b0;
+    end else begin
+      if (win_done) begin
+        closed_valid <= 1'b0;
+      end
+
+      case (state)
+        TAKE: begin
+          if (take) begin
+            ready <= '0;
+            step <= '0;
+            state <= ADD;
+            if (engine == POINTER_BITS'(ENGINES - 1)) begin
+              engine <= '0;
+            end else begin
+              engine <= engine + 1'b1;
+            end
+          end
+        end
+
+        ADD: begin
+          step <= step + 1'b1;
+          if (step == 5'd16) begin
+            fresh <= 1'b0;
+            if (last) begin
+              state <= CLOSE;
+            end else begin
+              state <= TAKE;
+              ready <= ENGINES'(1) << engine;
+            end
+          end
+        end
+
+        CLOSE: begin
+          if (!closed_valid || win_done) begin
+            closed_valid <= 1'b1;
+            closed_set <= fill_set;
+            fill_set <= ~fill_set;
+            fresh <= 1'b1;
+            state <= TAKE;
+            ready <= ENGINES'(1) << engine;
+          end
+        end
+
+        default: begin
+          state <= TAKE;
+        end
+      endcase
+    end
+  end
+
+  // tile capture, then one cell a cycle through the aligner
+  always_ff @(posedge gated_clk) begin
+    if (state == TAKE && take) begin
+      energy <= taken.energy;
+      xe <= taken.xe;
+      mt <= taken.mt;
+      xt <= taken.xt;
+      index <= taken.index;
+      last <= taken.last;
+    end else if (state == ADD) begin
+      energy <= {16'd0, energy[CELLS-1:1]};
+    end
+
+    if (state == ADD) begin
+      term <= align(energy[0], xe);
+    end
+  end
+
+  // wideband sums rotate past the adder, one step behind the aligner
+  logic sum_step;
+  logic [47:0] sum_base;
+
+  assign sum_step = state == ADD && step != 5'd0;
+  assign sum_base = fresh ? 48'd0 : fill_sums[0];
+
+  always_ff @(posedge gated_clk) begin
+    if (sum_step) begin
+      fill_sums <= {add_saturate(sum_base, term), fill_sums[CELLS-1:1]};
+    end
+  end
+
+  // closed window
+  always_ff @(posedge gated_clk) begin
+    if (state == CLOSE && (!closed_valid || win_done)) begin
+      closed_sums <= fill_sums;
+      closed_tiles <= {1'b0, index} + 9'd1;
+    end
+  end
+
+  assign win_valid = closed_valid & ~rst;
+  assign win.set = closed_set;
+  assign win.tiles = closed_tiles;
+  assign win.sums = closed_sums;
+
+  // tile memories, two sets of three words
+  logic write;
+  logic [2:0][127:0] write_word;
+  logic [1:0][2:0][127:0] read_word;
+
+  assign write = state == ADD && step == 5'd0;
+  assign write_word[0] = energy[7:0];
+  assign write_word[1] = energy[15:8];
+  assign write_word[2] = {100'd0, xe, xt, mt};
+
+  for (genvar s = 0; s < 2; s++) begin : g_set
+    logic filling;
+
+    assign filling = fill_set == 1'(s);
+
+    for (genvar w = 0; w < 3; w++) begin : g_word
+      tni_sram_256x128 u_sram (
+        .clk   (clk),
+        .ce    ((write && filling) || (acc_rd_en && !filling)),
+        .we    (write && filling),
+        .addr  (filling ? index : acc_rd_addr),
+        .wdata (write_word[w]),
+        .rdata (read_word[s][w])
+      );
+    end
+  end
+
+  assign acc_rd_data = closed_set ? read_word[1] : read_word[0];
+
+  // the ranker reads only the set it holds
+  always_ff @(posedge clk) begin
+    if (!rst && acc_rd_en) begin
+      assert (closed_valid && closed_set != fill_set);
+    end
+  end
+
+endmodule
