@@ -33,7 +33,7 @@ EQUIV_WALL_S ?= 1800
 equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
   cp -r $(3) $(1)/in/stages && \
   perl -0777 -pe '$(DROP_SCAN_OUT)' $(2) > $(1)/in/net.v && \
-  gatesyn ref --top tni -G ENGINES=$(4) --remove-port scan_out \
+  gatesyn ref --top tni -G ENGINES=$(4) --remove-port scan_out --all-boxes \
     $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
     --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
     > $(1)/ref.log 2>&1 && \
