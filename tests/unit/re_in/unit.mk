@@ -10,5 +10,5 @@ UNIT_RE_IN_FILES := \
 .PHONY: unit-re_in
 unit-re_in:
 	mkdir -p $(BUILD)/unit/re_in
-	set -o pipefail; $(SIMULATE) $(UNIT_RE_IN_FILES) 2>&1 | tee $(BUILD)/unit/re_in/sim.log
+	set -o pipefail; $(SIMULATE_SEEDED) $(UNIT_RE_IN_FILES) 2>&1 | tee $(BUILD)/unit/re_in/sim.log
 	grep -q "UNIT PASS" $(BUILD)/unit/re_in/sim.log

@@ -1,11 +1,12 @@
 // Unit test of the register file with the clock and reset unit.
 `timescale 1ps/1ps
 
-module tb_regs;
+module tb_regs #(
+  parameter int ENGINES = 6
+);
 
   import tni_pkg::*;
 
-  localparam int ENGINES = 6;
   localparam int CLK_HALF = 476;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -522,7 +523,7 @@ module tb_regs;
     repeat (8) @(posedge clk);
     expect_true(phase_checked > 100, "ctl_phase checked");
     if (errors == 0) begin
-      $display("UNIT PASS regs: %0d checks", checks);
+      $display("UNIT PASS regs: %0d checks, ENGINES %0d", checks, ENGINES);
     end else begin
       $display("UNIT FAIL regs: %0d of %0d checks failed", errors, checks);
     end

@@ -1,4 +1,4 @@
-# Register file with the clock and reset unit
+# Register file with the clock and reset unit, at two engine counts
 
 UNIT_REGS_FILES := \
   rtl/tni_pkg.sv \
@@ -12,5 +12,8 @@ UNIT_REGS_FILES := \
 .PHONY: unit-regs
 unit-regs:
 	mkdir -p $(BUILD)/unit/regs
-	set -o pipefail; $(SIMULATE) $(UNIT_REGS_FILES) 2>&1 | tee $(BUILD)/unit/regs/sim.log
-	grep -q "UNIT PASS" $(BUILD)/unit/regs/sim.log
+	set -o pipefail; for engines in 6 3; do \
+	  $(SIMULATE_SEEDED) $(call sim_parameter,ENGINES,$$engines) $(UNIT_REGS_FILES) 2>&1 \
+	    | tee $(BUILD)/unit/regs/sim_$$engines.log || exit 1; \
+	  grep -q "UNIT PASS" $(BUILD)/unit/regs/sim_$$engines.log || exit 1; \
+	done
