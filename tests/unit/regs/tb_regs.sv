@@ -520,6 +520,20 @@ module tb_regs #(
     settings = committed;
     expect_equal(32'(settings.window_tiles), 32'd256, "committed WINDOW_TILES after the hard reset");
 
+    // test mode holds the divider gate open
+    phase_checking = 1'b0;
+    follow_checked = 0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    @(posedge clk);
+    follow_checking = 1'b1;
+    repeat (8) @(posedge clk);
+    follow_checking = 1'b0;
+    expect_true(follow_checked == 8, "ctl_clk follows clk in test mode");
+    expect_true(rst_sync === 1'b0, "no reset in test mode with rst_n high");
+    @(negedge clk);
+    test_mode = 1'b0;
+
     repeat (8) @(posedge clk);
     expect_true(phase_checked > 100, "ctl_phase checked");
     if (errors == 0) begin
