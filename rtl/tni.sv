@@ -49,6 +49,7 @@ module tni #(
 
   // clocks and resets
   logic ctl_clk;
+  logic rst_async;
   logic rst_sync;
   logic rst_proc;
   logic rst_ctl;
@@ -63,11 +64,31 @@ module tni #(
     .soft_reset_req (soft_reset_req),
     .ctl_clk        (ctl_clk),
     .ctl_phase      (ctl_phase),
+    .rst_async      (rst_async),
     .rst_sync       (rst_sync),
     .rst_proc       (rst_proc),
     .rst_ctl        (rst_ctl),
     .soft_active    (soft_active)
   );
+
+  // Handshake outputs also close on the synchronizer's output, which asserts
+  // with rst_n itself, so no transfer is taken in the cycle before the
+  // registered resets of the units arrive.
+  logic re_tready;
+  logic res_tvalid;
+  logic axil_awready;
+  logic axil_wready;
+  logic axil_bvalid;
+  logic axil_arready;
+  logic axil_rvalid;
+
+  assign s_axis_re_tready = re_tready && !rst_async;
+  assign m_axis_res_tvalid = res_tvalid && !rst_async;
+  assign s_axil_awready = axil_awready && !rst_async;
+  assign s_axil_wready = axil_wready && !rst_async;
+  assign s_axil_bvalid = axil_bvalid && !rst_async;
+  assign s_axil_arready = axil_arready && !rst_async;
+  assign s_axil_rvalid = axil_rvalid && !rst_async;
 
   // register file
   window_settings_t committed;
@@ -82,20 +103,20 @@ module tni #(
     .rst            (rst_ctl),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (s_axil_awready),
+    .s_axil_awready (axil_awready),
     .s_axil_wdata   (s_axil_wdata),
     .s_axil_wstrb   (s_axil_wstrb),
     .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (s_axil_wready),
+    .s_axil_wready  (axil_wready),
     .s_axil_bresp   (s_axil_bresp),
-    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bvalid  (axil_bvalid),
     .s_axil_bready  (s_axil_bready),
     .s_axil_araddr  (s_axil_araddr),
     .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (s_axil_arready),
+    .s_axil_arready (axil_arready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
-    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rvalid  (axil_rvalid),
     .s_axil_rready  (s_axil_rready),
     .framing_event  (framing_event),
     .aborted_event  (aborted_event),
@@ -123,7 +144,7 @@ module tni #(
     .rst              (rst_proc),
     .s_axis_re_tdata  (s_axis_re_tdata),
     .s_axis_re_tvalid (s_axis_re_tvalid),
-    .s_axis_re_tready (s_axis_re_tready),
+    .s_axis_re_tready (re_tready),
     .s_axis_re_tlast  (s_axis_re_tlast),
     .s_axis_re_tuser  (s_axis_re_tuser),
     .committed        (committed),
@@ -283,7 +304,7 @@ module tni #(
     .ci_rd_addr        (ci_rd_addr),
     .ci_rd_data        (ci_rd_data),
     .m_axis_res_tdata  (m_axis_res_tdata),
-    .m_axis_res_tvalid (m_axis_res_tvalid),
+    .m_axis_res_tvalid (res_tvalid),
     .m_axis_res_tready (m_axis_res_tready),
     .m_axis_res_tlast  (m_axis_res_tlast),
     .aborted_event     (aborted_event),
