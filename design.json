@@ -13,6 +13,11 @@
     "rtl/tni_re_in.sv",
     "rtl/tni_pilot.sv",
     "rtl/tni_corr.sv",
+    "rtl/tni_engine_pkg.sv",
+    "rtl/tni_engine_mult.sv",
+    "rtl/tni_engine_mac.sv",
+    "rtl/tni_engine_rsqrt.sv",
+    "rtl/tni_engine_seq.sv",
     "rtl/tni_engine.sv",
     "rtl/tni_accum.sv",
     "rtl/tni_rank.sv",
