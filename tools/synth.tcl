@@ -45,6 +45,11 @@ set_keep_hierarchy {
 
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+# Port budgets count from the mean clock arrival at the registers, but the
+# tool would add its own tree depth to every input. A zero network latency
+# puts the ports and the registers on the same edge.
+set_clock_latency 0 [all_clocks]
+
 synthesize -stages $out/stages
 
 # reports
