@@ -51,6 +51,8 @@ module tni_accum
   logic [47:0] term;
   logic [CELLS-1:0][47:0] fill_sums;
 
+  logic sum_step;
+  logic closing;
   logic closed_valid;
   logic closed_set;
   logic [8:0] closed_tiles;
@@ -61,6 +63,8 @@ module tni_accum
   logic busy;
 
   assign busy = state != TAKE;
+  assign sum_step = state == ADD && step != 5'd0;
+  assign closing = state == CLOSE && (!closed_valid || win_done);
 
   tni_clock_gate u_clock_gate (
     .clk         (clk),
@@ -71,12 +75,12 @@ module tni_accum
 
   // energy aligned by the tile exponent, saturating at 48 bits
   function automatic logic [47:0] align(input logic [15:0] mantissa, input logic [5:0] exponent);
-    logic [79:0] shifted;
-    shifted = {64'd0, mantissa} << exponent;
-    if (shifted[79:56] != '0) begin
+    logic [71:0] shifted;
+    shifted = 72'(({64'd0, mantissa} << exponent) >> 8);
+    if (shifted[71:48] != '0) begin
       return SUM_MAX;
     end
-    return shifted[55:8];
+    return shifted[47:0];
   endfunction
 
   function automatic logic [47:0] add_saturate(input logic [47:0] total, input logic [47:0] addend);
@@ -140,7 +144,7 @@ module tni_accum
         end
 
         CLOSE: begin
-          if (!closed_valid || win_done) begin
+          if (closing) begin
             closed_valid <= 1'b1;
             closed_set <= fill_set;
             fill_set <= ~fill_set;
@@ -175,25 +179,39 @@ module tni_accum
     end
   end
 
+  // Both banks of sums sit behind gates of their own. They are 1,536 flops
+  // that change in at most 17 cycles a tile, and the gates save each of
+  // them a hold multiplexer.
+  logic sum_clk;
+  logic closed_clk;
+
+  tni_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_step | rst),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  tni_clock_gate u_closed_gate (
+    .clk         (clk),
+    .enable      (closing | rst),
+    .test_enable (scan_en),
+    .gated_clk   (closed_clk)
+  );
+
   // wideband sums rotate past the adder, one step behind the aligner
-  logic sum_step;
   logic [47:0] sum_base;
 
-  assign sum_step = state == ADD && step != 5'd0;
   assign sum_base = fresh ? 48'd0 : fill_sums[0];
 
-  always_ff @(posedge gated_clk) begin
-    if (sum_step) begin
-      fill_sums <= {add_saturate(sum_base, term), fill_sums[CELLS-1:1]};
-    end
+  always_ff @(posedge sum_clk) begin
+    fill_sums <= {add_saturate(sum_base, term), fill_sums[CELLS-1:1]};
   end
 
   // closed window
-  always_ff @(posedge gated_clk) begin
-    if (state == CLOSE && (!closed_valid || win_done)) begin
-      closed_sums <= fill_sums;
-      closed_tiles <= {1'b0, index} + 9'd1;
-    end
+  always_ff @(posedge closed_clk) begin
+    closed_sums <= fill_sums;
+    closed_tiles <= {1'b0, index} + 9'd1;
   end
 
   assign win_valid = closed_valid & ~rst;
@@ -229,6 +247,13 @@ module tni_accum
   end
 
   assign acc_rd_data = closed_set ? read_word[1] : read_word[0];
+
+  // a window's first tile finds its sums cleared
+  always_ff @(posedge clk) begin
+    if (!rst && state == TAKE && take && taken.first) begin
+      assert (fresh);
+    end
+  end
 
   // the ranker reads only the set it holds
   always_ff @(posedge clk) begin
