@@ -35,14 +35,14 @@ module tni_engine_mac
   stage_t ctl_m1;
   stage_t ctl_m2;
   stage_t ctl_add;
-  logic square_m1;
+  logic square;
   logic [15:0] gram_m1;
   logic [15:0] gram_m2;
   logic [15:0] gram_add;
-  logic [31:0] a_q;
-  logic [31:0] b_q;
   logic [15:0] mult_a [4];
   logic [15:0] mult_b [4];
+  logic [15:0] mult_a_q [4];
+  logic [15:0] mult_b_q [4];
   logic [31:0] product [4];
   logic signed [37:0] term [4];
   logic dot;
@@ -103,26 +103,29 @@ module tni_engine_mac
     end
   end
 
+  // multiplier inputs: a b' products, or four squares for pivots and
+  // energies, chosen before the register to keep the first multiplier
+  // stage free of the select
+  assign square = slot.kind == KIND_DIAG || slot.kind == KIND_PEAK || slot.kind == KIND_ENERGY;
+
+  assign mult_a[0] = operand_a[15:0];
+  assign mult_b[0] = square ? operand_a[15:0] : operand_b[15:0];
+  assign mult_a[1] = operand_a[31:16];
+  assign mult_b[1] = square ? operand_a[31:16] : operand_b[31:16];
+  assign mult_a[2] = square ? operand_b[15:0] : operand_a[31:16];
+  assign mult_b[2] = operand_b[15:0];
+  assign mult_a[3] = square ? operand_b[31:16] : operand_a[15:0];
+  assign mult_b[3] = operand_b[31:16];
+
   always_ff @(posedge clk) begin
-    a_q <= operand_a;
-    b_q <= operand_b;
+    mult_a_q <= mult_a;
+    mult_b_q <= mult_b;
     gram_m1 <= gram;
     gram_m2 <= gram_m1;
     gram_add <= gram_m2;
   end
 
-  // multipliers: a b' products, or four squares for pivots and energies
-  assign square_m1 = ctl_m1.kind == KIND_DIAG || ctl_m1.kind == KIND_PEAK || ctl_m1.kind == KIND_ENERGY;
-
-  assign mult_a[0] = a_q[15:0];
-  assign mult_b[0] = square_m1 ? a_q[15:0] : b_q[15:0];
-  assign mult_a[1] = a_q[31:16];
-  assign mult_b[1] = square_m1 ? a_q[31:16] : b_q[31:16];
-  assign mult_a[2] = square_m1 ? b_q[15:0] : a_q[31:16];
-  assign mult_b[2] = b_q[15:0];
-  assign mult_a[3] = square_m1 ? b_q[31:16] : a_q[15:0];
-  assign mult_b[3] = b_q[31:16];
-
+  // multipliers
   for (genvar m = 0; m < 4; m++) begin : g_mult
     tni_engine_mult #(
       .A_WIDTH (16),
@@ -130,8 +133,8 @@ module tni_engine_mac
       .SIGNED  (1'b1)
     ) u_mult (
       .clk (clk),
-      .a   (mult_a[m]),
-      .b   (mult_b[m]),
+      .a   (mult_a_q[m]),
+      .b   (mult_b_q[m]),
       .p   (product[m])
     );
     assign term[m] = 38'(signed'(product[m]));

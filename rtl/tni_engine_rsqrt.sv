@@ -14,7 +14,6 @@ module tni_engine_rsqrt (
 );
 
   localparam logic [26:0] FLOOR = 27'd1 << 18;
-  localparam logic [32:0] THREE_HALVES = 33'd3 << 15;
 
   logic [7:0] phase;
   logic below_floor;
@@ -25,6 +24,7 @@ module tni_engine_rsqrt (
   logic [2:0] shift_q;
   logic [14:0] seed;
   logic [14:0] seed_q;
+  logic [16:0] seed_triple;
   logic [14:0] mult_a;
   logic [16:0] mult_b;
   logic [31:0] product;
@@ -134,6 +134,14 @@ module tni_engine_rsqrt (
     end
   end
 
+  // 3 y0 is formed while the multiplier runs, to keep the last stage to one
+  // subtraction and the final shift
+  always_ff @(posedge clk) begin
+    if (phase[1]) begin
+      seed_triple <= 17'(seed_q) + 17'({seed_q, 1'b0});
+    end
+  end
+
   // Newton step: y0 y0, then M s, then y0 t
   always_comb begin
     if (phase[3]) begin
@@ -159,7 +167,7 @@ module tni_engine_rsqrt (
     .p   (product)
   );
 
-  assign refined = THREE_HALVES * 33'(seed_q) - 33'(product);
+  assign refined = {1'b0, seed_triple, 15'd0} - 33'(product);
   assign y1 = refined[31:16];
 
   always_ff @(posedge clk) begin
