@@ -175,9 +175,18 @@ module tni_res_out
 
     if (land) begin
       out_data <= arrival_data;
-      out_last <= land_final;
     end else if (send_abort) begin
       out_data <= '1;
+    end
+  end
+
+  // tlast is reset with the valid bit, so no stream control reads unknown
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_last <= 1'b0;
+    end else if (land) begin
+      out_last <= land_final;
+    end else if (send_abort) begin
       out_last <= 1'b1;
     end
   end
