@@ -113,9 +113,9 @@ module tb_pilot;
 
       if (window >= window_count - RATE_WINDOWS) begin
         fork
+          automatic int begin_cycle = cycle;
+          automatic logic [5:0] target = tiles_started;
           begin : rate_probe
-            automatic int begin_cycle = cycle;
-            automatic logic [5:0] target = tiles_started;
             while (pilots_ready != target) begin
               @(posedge clk);
             end
@@ -164,10 +164,10 @@ module tb_pilot;
           pg_rd_word = 5'(word);
           expected = words[s * 32 + word];
           fork
+            automatic int tile = s;
+            automatic int index = word;
+            automatic logic [63:0] value = expected;
             begin : check_word
-              automatic int tile = s;
-              automatic int index = word;
-              automatic logic [63:0] value = expected;
               @(posedge clk);
               #1;
               if (pg_rd_data !== value) begin
