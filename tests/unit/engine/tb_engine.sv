@@ -76,30 +76,34 @@ module tb_engine;
   end
 
   // records go out back to back, each as soon as the engine has a free half
-  initial begin
-    rec_valid = 1'b0;
-    rec_addr = '0;
-    rec_data = '0;
-    rec_last = 1'b0;
-    wait (!rst);
-    @(posedge clk);
-    for (int tile = 0; tile < tile_count; tile++) begin
-      while (!rec_free) begin
-        @(posedge clk);
-      end
-      for (int word = 0; word < RECORD_WORDS; word++) begin
-        rec_valid <= 1'b1;
-        rec_addr <= 6'(word);
-        rec_data <= records[tile*RECORD_WORDS+word];
-        rec_last <= word == RECORD_WORDS - 1;
-        @(posedge clk);
-        while (!rec_ready) begin
-          @(posedge clk);
-        end
-      end
+  int sent;
+  int word;
+
+  always @(posedge clk) begin
+    if (rst) begin
       rec_valid <= 1'b0;
+      rec_addr <= '0;
+      rec_data <= '0;
       rec_last <= 1'b0;
-      @(posedge clk);
+      sent <= 0;
+      word <= 0;
+    end else if (rec_valid && rec_ready) begin
+      if (word == RECORD_WORDS - 1) begin
+        rec_valid <= 1'b0;
+        rec_last <= 1'b0;
+        sent <= sent + 1;
+        word <= 0;
+      end else begin
+        rec_addr <= 6'(word + 1);
+        rec_data <= records[sent*RECORD_WORDS+word+1];
+        rec_last <= word + 1 == RECORD_WORDS - 1;
+        word <= word + 1;
+      end
+    end else if (!rec_valid && rec_free && sent < tile_count) begin
+      rec_valid <= 1'b1;
+      rec_addr <= '0;
+      rec_data <= records[sent*RECORD_WORDS];
+      rec_last <= 1'b0;
     end
   end
 
