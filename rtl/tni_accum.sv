@@ -49,6 +49,7 @@ module tni_accum
   logic [7:0] index;
   logic last;
   logic [47:0] term;
+  logic term_over;
   logic [CELLS-1:0][47:0] fill_sums;
 
   logic sum_step;
@@ -72,25 +73,6 @@ module tni_accum
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
-
-  // energy aligned by the tile exponent, saturating at 48 bits
-  function automatic logic [47:0] align(input logic [15:0] mantissa, input logic [5:0] exponent);
-    logic [71:0] shifted;
-    shifted = 72'(({64'd0, mantissa} << exponent) >> 8);
-    if (shifted[71:48] != '0) begin
-      return SUM_MAX;
-    end
-    return shifted[47:0];
-  endfunction
-
-  function automatic logic [47:0] add_saturate(input logic [47:0] total, input logic [47:0] addend);
-    logic [48:0] wide;
-    wide = {1'b0, total} + {1'b0, addend};
-    if (wide[48]) begin
-      return SUM_MAX;
-    end
-    return wide[47:0];
-  endfunction
 
   // result taken from the engine whose turn it is
   logic take;
@@ -161,11 +143,24 @@ module tni_accum
     end
   end
 
+  // Energy aligned by the tile exponent. The term's saturation is only
+  // flagged here and applied after the adder, which keeps the wide select
+  // off the shifter's path.
+  logic [47:0] shifted;
+  logic [15:0] over_mask;
+  logic [48:0] aligned;
+
+  assign shifted = 48'(({64'd0, energy[0]} << xe) >> 8);
+  assign aligned = {|(energy[0] & over_mask), shifted};
+
   // tile capture, then one cell a cycle through the aligner
   always_ff @(posedge gated_clk) begin
     if (state == TAKE && take) begin
       energy <= taken.energy;
       xe <= taken.xe;
+      for (int i = 0; i < 16; i++) begin
+        over_mask[i] <= 7'(i) + {1'b0, taken.xe} >= 7'd56;
+      end
       mt <= taken.mt;
       xt <= taken.xt;
       index <= taken.index;
@@ -175,7 +170,7 @@ module tni_accum
     end
 
     if (state == ADD) begin
-      term <= align(energy[0], xe);
+      {term_over, term} <= aligned;
     end
   end
 
@@ -204,8 +199,14 @@ module tni_accum
 
   assign sum_base = fresh ? 48'd0 : fill_sums[0];
 
+  logic [48:0] sum_wide;
+  logic [47:0] sum_next;
+
+  assign sum_wide = {1'b0, sum_base} + {1'b0, term};
+  assign sum_next = (sum_wide[48] || term_over) ? SUM_MAX : sum_wide[47:0];
+
   always_ff @(posedge sum_clk) begin
-    fill_sums <= {add_saturate(sum_base, term), fill_sums[CELLS-1:1]};
+    fill_sums <= {sum_next, fill_sums[CELLS-1:1]};
   end
 
   // closed window

@@ -324,12 +324,12 @@ module tni_rank
     s4_last <= s3_last;
   end
 
-  // stage 4: leading one of b - a and its fraction
+  // stage 4: leading one of b - a and the six bits below it
   logic [5:0] difference_top;
   logic [5:0] difference_fraction;
   logic [1:0] early_4;
   logic [5:0] difference_top_4;
-  logic [7:0] difference_log_4;
+  logic [5:0] difference_fraction_4;
   logic [5:0] a_top_4;
   logic [7:0] a_log_4;
   logic [5:0] excess_4;
@@ -348,7 +348,7 @@ module tni_rank
     if (s4_valid) begin
       early_4 <= early;
       difference_top_4 <= difference_top;
-      difference_log_4 <= log_fraction(difference_fraction);
+      difference_fraction_4 <= difference_fraction;
       a_top_4 <= a_top_3;
       a_log_4 <= a_log_3;
       excess_4 <= excess_3;
@@ -367,26 +367,23 @@ module tni_rank
     s5_last <= s4_last;
   end
 
-  // stage 5: log difference, clamped where the byte clamps anyway
-  logic signed [15:0] log_gap;
-  logic signed [13:0] log_gap_clamped;
+  // stage 5: log difference. Its whole-bit part is clamped to 33 either
+  // way, which already lies past both ends of the byte, so the clamp after
+  // the multiply still gives the exact result.
+  logic signed [7:0] top_gap;
+  logic signed [6:0] top_gap_clamped;
+  logic signed [9:0] fraction_gap;
+  logic signed [14:0] log_gap;
   logic [1:0] early_5;
 
-  logic signed [15:0] top_gap;
-
-  assign top_gap = $signed({10'd0, a_top_4}) - $signed({10'd0, difference_top_4}) - $signed({10'd0, excess_4});
-  assign log_gap = (top_gap <<< 8) + $signed({8'd0, a_log_4}) - $signed({8'd0, difference_log_4});
+  assign top_gap = $signed({2'd0, a_top_4}) - $signed({2'd0, difference_top_4}) - $signed({2'd0, excess_4});
+  assign top_gap_clamped = top_gap > 8'sd33 ? 7'sd33 : (top_gap < -8'sd33 ? -7'sd33 : 7'(top_gap));
+  assign fraction_gap = $signed({2'd0, a_log_4}) - $signed({2'd0, log_fraction(difference_fraction_4)});
 
   always_ff @(posedge clk) begin
     if (s5_valid) begin
       early_5 <= early_4;
-      if (log_gap > 16'sd8191) begin
-        log_gap_clamped <= 14'sd8191;
-      end else if (log_gap < -16'sd8192) begin
-        log_gap_clamped <= -14'sd8192;
-      end else begin
-        log_gap_clamped <= 14'(log_gap);
-      end
+      log_gap <= $signed({top_gap_clamped, 8'd0}) + 15'(fraction_gap);
     end
   end
 
@@ -409,7 +406,7 @@ module tni_rank
   logic ci_valid;
   logic ci_last;
 
-  assign scaled = $signed({{14{log_gap_clamped[13]}}, log_gap_clamped}) * 28'sd6165 + 28'sd131072;
+  assign scaled = $signed({{13{log_gap[14]}}, log_gap}) * 28'sd6165 + 28'sd131072;
   assign rounded = 10'(scaled >>> 18);
 
   always_ff @(posedge clk) begin
