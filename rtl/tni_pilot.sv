@@ -97,8 +97,9 @@ module tni_pilot
   logic [5:0] ready_q;
 
   // window settings
-  tile_desc_t next_desc;
-  window_settings_t next_settings;
+  logic next_first;
+  logic [1:0] next_entry;
+  logic [1:0] next_kind;
   logic [1:0] entry_q;
   logic sss_q;
   logic dmrs_q;
@@ -107,8 +108,9 @@ module tni_pilot
   logic [7:0] count_last_q;
   logic [7:0] start_q;
 
-  assign next_desc = tile_desc[tile_q[3:0]];
-  assign next_settings = queue_settings[next_desc.entry];
+  assign next_first = tile_desc[tile_q[3:0]].first;
+  assign next_entry = tile_desc[tile_q[3:0]].entry;
+  assign next_kind = queue_settings[next_entry].kind;
 
   // per-cell load pipeline
   logic [4:0] load_cell_q;
@@ -166,7 +168,7 @@ module tni_pilot
         IDLE: begin
           word_q <= '0;
           if (tile_waiting) begin
-            phase_q <= next_desc.first ? LOAD : GENERATE;
+            phase_q <= next_first ? LOAD : GENERATE;
           end
         end
         LOAD: begin
@@ -194,17 +196,17 @@ module tni_pilot
 
   // Kind 3 reads as LTE CRS, so only SSS and PBCH DMRS are decoded.
   always_ff @(posedge clk) begin
-    if (phase_q == IDLE && tile_waiting && next_desc.first) begin
-      entry_q <= next_desc.entry;
-      sss_q <= next_settings.kind == KIND_NR_SSS;
-      dmrs_q <= next_settings.kind == KIND_NR_DMRS;
-      ncp_q <= next_settings.ncp;
-      count_last_q <= 8'(next_settings.pilot_count - 9'd1);
-      start_q <= next_settings.pilot_start;
-      if (next_settings.kind == KIND_NR_DMRS) begin
-        factor_q <= 8'(next_settings.issb) + 8'd1;
+    if (phase_q == IDLE && tile_waiting && next_first) begin
+      entry_q <= next_entry;
+      sss_q <= next_kind == KIND_NR_SSS;
+      dmrs_q <= next_kind == KIND_NR_DMRS;
+      ncp_q <= queue_settings[next_entry].ncp;
+      count_last_q <= 8'(queue_settings[next_entry].pilot_count - 9'd1);
+      start_q <= queue_settings[next_entry].pilot_start;
+      if (next_kind == KIND_NR_DMRS) begin
+        factor_q <= 8'(queue_settings[next_entry].issb) + 8'd1;
       end else begin
-        factor_q <= 8'd7 * (8'(next_settings.ns) + 8'd1) + 8'(next_settings.symbol) + 8'd1;
+        factor_q <= 8'd7 * (8'(queue_settings[next_entry].ns) + 8'd1) + 8'(queue_settings[next_entry].symbol) + 8'd1;
       end
     end
   end
@@ -245,10 +247,8 @@ module tni_pilot
 
   // load stage 2: c_init, and N_ID1 = floor(N_ID / 3) for the SSS
   logic [18:0] cinit_product;
-  logic [19:0] nid1_product;
 
   assign cinit_product = factor_q * stage1_factor_q;
-  assign nid1_product = stage1_id_q * 10'd683;
 
   always_ff @(posedge clk) begin
     stage2_cell_q <= stage1_cell_q;
@@ -257,7 +257,8 @@ module tni_pilot
     end else begin
       stage2_cinit_q <= 31'({cinit_product, 10'd0}) + 31'({stage1_id_q, ncp_q});
     end
-    stage2_nid1_q <= nid1_product[19:11];
+    // 683 / 2^11 gives floor(N_ID / 3) exactly for every 10-bit N_ID
+    stage2_nid1_q <= 9'((20'(stage1_id_q) * 20'd683) >> 11);
     stage2_id_low_q <= stage1_id_q[1:0];
   end
 
@@ -414,8 +415,8 @@ module tni_pilot
                                             input logic [1:0] ahead);
     logic bit_sss;
     logic [1:0] gold;
-    bit_sss = x2[ahead] ^ x2[7 + ahead];
-    gold = x1[2 * ahead +: 2] ^ x2[2 * ahead +: 2];
+    bit_sss = x2[int'(ahead)] ^ x2[7 + int'(ahead)];
+    gold = x1[2 * int'(ahead) +: 2] ^ x2[2 * int'(ahead) +: 2];
     return sss ? {bit_sss, bit_sss} : gold;
   endfunction
 
