@@ -354,8 +354,8 @@ Accumulator
 Results commit in tile order: tile ``s`` is taken from engine
 ``s mod ENGINES``. Per tile the accumulator writes three 128-bit words at the
 tile index's address of the set it is filling: energies 0 to 7 (16 bits each,
-cell 0 in the low bits), energies 8 to 15, and ``{..., XE[27:22], XT[21:16],
-mt[15:0]}``. Each set is three 256x128 SRAMs; one set fills while the ranker
+cell 0 in the low bits), energies 8 to 15, and ``{zero[127:28], XE[27:22],
+XT[21:16], mt[15:0]}``. Each set is three 256x128 SRAMs; one set fills while the ranker
 reads the other, so a window has at most 256 tiles.
 
 It also keeps 16 wideband sums of 48 bits per set, in flip-flops. Each tile
@@ -411,7 +411,7 @@ Each window gives one packet: 10 header beats, then one beat per tile.
 ==========  =================================================================
 beat        contents
 ==========  =================================================================
-0           ``[15:0]`` window number (from 0 at reset, modulo 2^16),
+0           ``[15:0]`` window number (from 0 after a hard or soft reset, modulo 2^16),
             ``[24:16]`` tile count, ``[63:48]`` ``0x544E``, the rest zero
 1           ``[4 r + 3 : 4 r]`` cell index of rank ``r``, ``r`` from 0 to 7
 2 to 9      wideband sum of rank ``beat - 2`` in ``[47:0]``
@@ -473,7 +473,8 @@ therefore:
 
 1. leaves a pending beat (``tvalid`` high, not yet taken) exactly as it is
    until it is taken;
-2. then, if the packet is still open (no beat with ``tlast`` has been taken),
+2. then, if the packet is still open (its first beat has been offered and no
+   beat with ``tlast`` has been taken),
    sends one abort beat, ``tdata`` all ones with ``tlast`` set, and sets
    ``STATUS.ABORTED`` when it is taken;
 3. and only then resets. With no packet open it resets at once.
