@@ -244,7 +244,8 @@ word       contents
            at bits ``[32 r + 31 : 32 r]``, ``r = i mod 2``, as ``{Im[15:0], Re[15:0]}``.
 42         Header: ``[15:0] mt``, ``[21:16] XT``, ``[25:22] e``, ``[33:26]`` tile
            index in its window, ``[34]`` first tile of window, ``[35]`` last tile
-           of window, ``[37:36]`` queue entry, ``[52:38] DELTA``, ``[63:53]`` zero.
+           of window, ``[37:36]`` queue entry, ``[52:38] DELTA`` (at most 24,576, as the commit
+           leaves it), ``[63:53]`` zero.
 =========  ======================================================================
 
 The last register stage of the record write sits beside each engine. The engine
@@ -274,7 +275,8 @@ Every complex value in the engine has two 16-bit two's complement components.
 
 * The scaled matrix ``As = A / 64`` with ``A = G + (D / 64) I``, where ``D`` is
   the tile's ``DELTA``. In Q3.12, ``As_ij = G_ij << 6`` off the diagonal and
-  ``As_jj = 4096 + D``. ``DELTA`` (15 bits) is taken as 24,576 when written
+  ``As_jj = 4096 + D``, since ``G_jj`` is always 64 and the record's diagonal
+  entries are not read. ``DELTA`` (15 bits) is taken as 24,576 when written
   larger, so ``As_jj`` is below 8. For ``i > j``, ``As_ij = conj(G_ji)``.
 * ``L`` (the factor of ``As``, ``As = L L^H``), Q3.12.
 * ``r_j = 1 / L_jj``, unsigned Q4.12.
@@ -342,11 +344,17 @@ Schedule
 A tile takes 680 MAC slots for the off-diagonal entries (560 products and 120
 scalings), 60 for the 120 diagonal terms (the four real multipliers give two
 squared magnitudes a slot), 136 for the appended row, 136 for the back
-substitution and 8 for the energies, 1,020 in all. That leaves 36 cycles for
-bubbles within ``1,056``. The dependency from a column's last update to the
-next diagonal's reciprocal must close within 14 cycles, so the diagonal is
-forwarded from the MAC to the reciprocal square root without a buffer round
-trip, and the engine fills the wait with the next column's products.
+substitution and 16 for the energies, 1,028 in all. The energies take two
+passes of 8 slots, because the shared exponent needs the largest ``P_k``
+before any of them is shifted. That leaves 28 cycles for bubbles within
+``1,056``. The dependency from a column's last update to the next diagonal's
+reciprocal must close within 14 cycles, counted from the issue of the last
+product of ``d_j`` to the first slot that can use ``r_j``. The diagonal is
+therefore forwarded from the MAC to the reciprocal square root without a
+buffer round trip, and the engine fills the wait with the next column's
+products. The engine interleaves two slot streams on its one MAC: the
+factorisation of the newer tile and the back substitution of the previous
+one, which goes first whenever its next slot is ready.
 
 Accumulator
 -----------
