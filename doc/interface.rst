@@ -54,6 +54,11 @@ counted from the mean clock arrival at the block's registers.
 
 In functional mode ``scan_en`` and ``test_mode`` must be 0.
 
+When ``rst_n`` falls, ``s_axis_re_tready`` and ``m_axis_res_tvalid`` fall at
+once. The AXI4-Lite ready and valid signals fall when the register file's
+reset arrives, which is up to two ``ctl_clk`` edges later; an access that
+completes in those edges acts on the register file before its reset.
+
 RE stream
 ~~~~~~~~~
 

@@ -71,24 +71,16 @@ module tni #(
     .soft_active    (soft_active)
   );
 
-  // Handshake outputs also close on the synchronizer's output, which asserts
-  // with rst_n itself, so no transfer is taken in the cycle before the
-  // registered resets of the units arrive.
+  // The stream handshakes also close on the synchronizer's output, which
+  // asserts with rst_n itself, so no beat is taken in the cycle before the
+  // units' registered resets arrive. The register bus keeps its own ctl_clk
+  // gating, because a clk-domain gate there would leave its outputs one clk
+  // period against the bus's 800 ps budget.
   logic re_tready;
   logic res_tvalid;
-  logic axil_awready;
-  logic axil_wready;
-  logic axil_bvalid;
-  logic axil_arready;
-  logic axil_rvalid;
 
   assign s_axis_re_tready = re_tready && !rst_async;
   assign m_axis_res_tvalid = res_tvalid && !rst_async;
-  assign s_axil_awready = axil_awready && !rst_async;
-  assign s_axil_wready = axil_wready && !rst_async;
-  assign s_axil_bvalid = axil_bvalid && !rst_async;
-  assign s_axil_arready = axil_arready && !rst_async;
-  assign s_axil_rvalid = axil_rvalid && !rst_async;
 
   // register file
   window_settings_t committed;
@@ -103,20 +95,20 @@ module tni #(
     .rst            (rst_ctl),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (axil_awready),
+    .s_axil_awready (s_axil_awready),
     .s_axil_wdata   (s_axil_wdata),
     .s_axil_wstrb   (s_axil_wstrb),
     .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (axil_wready),
+    .s_axil_wready  (s_axil_wready),
     .s_axil_bresp   (s_axil_bresp),
-    .s_axil_bvalid  (axil_bvalid),
+    .s_axil_bvalid  (s_axil_bvalid),
     .s_axil_bready  (s_axil_bready),
     .s_axil_araddr  (s_axil_araddr),
     .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (axil_arready),
+    .s_axil_arready (s_axil_arready),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
-    .s_axil_rvalid  (axil_rvalid),
+    .s_axil_rvalid  (s_axil_rvalid),
     .s_axil_rready  (s_axil_rready),
     .framing_event  (framing_event),
     .aborted_event  (aborted_event),
