@@ -200,12 +200,16 @@ puts "macros placed: [llength $placed_macros], facing pairs: [llength $facing_pa
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# Clock tap sites: the trunk runs from the clock pin to one tap in the west
-# half, one in each engine row and one at the east end. Each site is kept
-# free of cells for its buffer.
+# Clock tap sites: the trunk runs from a root buffer at the clock pin north to
+# the band between the accumulators and the pilot ring, then east along it,
+# with one tap in the west half, one in each engine row and one at the east
+# end. Each site is kept free of cells for its buffer.
+set clock_x [expr {$x0 + 2.0}]
+set spine_y [expr {($accum_top + $pilot_y) / 2}]
 set engine_middle [expr {($engine_west + $engine_east) / 2}]
 set clock_taps [list \
-  west [list [expr {($x0 + $engine_west) / 2}] [expr {($accum_top + $pilot_y) / 2}]] \
+  root [list $clock_x [expr {$y0 + 4 * $row_height}]] \
+  west [list [expr {($x0 + $engine_west) / 2}] $spine_y] \
   engines_north [list $engine_middle [expr {($middle + $y1 - $rf_height) / 2}]] \
   engines_south [list $engine_middle [expr {($middle + $y0 + $rf_height) / 2}]] \
   east [list [expr {$ci_x - 3 * $pin_channel}] $middle]]
@@ -242,12 +246,20 @@ dict for {name location} $clock_taps {
   set y [format %.3f $y]
   create_blockage -region [list $x $y [expr {$x + $site_w}] [expr {$y + $site_h}]]
   puts $out "dict set clock_taps $name {$x $y}"
+  dict set clock_taps $name [list $x $y]
+}
+
+# trunk paths from the root, as corner points (M7 north-south, M6 east-west)
+lassign [dict get $clock_taps root] root_x root_y
+set spine_start [list $root_x $spine_y]
+foreach name {west engines_north engines_south east} {
+  lassign [dict get $clock_taps $name] x y
+  puts $out "dict set clock_trunk $name {{$root_x $root_y} {$spine_start} {$x $spine_y} {$x $y}}"
 }
 close $out
 
 # Pins. The edges are closed where a macro stands against them, since its
 # obstruction covers the pin layer there.
-set clock_x [expr {$x0 + 2.0}]
 place_pin -pin_name $clock_port -layer $pin_layer_vertical -location [list $clock_x 0.1] -force_to_die_boundary
 set excludes {}
 foreach inst $placed_macros {
