@@ -29,11 +29,13 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "tni_tb",
-    "files": ["tb/tni_tb.sv"],
+    "files": ["tb/tni_tb_pkg.sv", "tb/tni_tb_stream_check.sv", "tb/tni_tb_axil_check.sv", "tb/tni_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=backtoback", "+test=stalls", "+test=window256",
+                 "+test=ci", "+test=windows1", "+test=framing", "+test=pbch",
+                 "+test=hard_reset", "+test=soft_reset", "+test=soft_pending", "+test=registers"]
   },
   "spec": "doc/spec.rst",
   "model": "model/tni_model.py",
