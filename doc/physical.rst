@@ -1,0 +1,268 @@
+Poggibonsix-TNI physical implementation
+=======================================
+
+``tni`` is one flat ASAP7 block with 28 SRAM macros. The scripts in ``flow/``
+take the synthesized netlist to a placed database in two stages, and the
+clock tree and routing stages continue from there. They use OpenROAD's
+commands and variables only; ``tools/README.rst`` says which tool runs them.
+The specification's section "Physical plan" sets the targets. This document
+derives the sizes and margins that the scripts use.
+
+Stages
+------
+
+==============  ===================================  ===============================================
+stage           scripts                              results in ``build/pnr/``
+==============  ===================================  ===============================================
+floorplan       ``floorplan.tcl``, ``scan.tcl``,     ``1_floorplan.odb`` and ``.def``,
+                ``pdn.tcl``                          ``clock_taps.tcl``, ``power_sources.toml``,
+                                                     ``reports/floorplan.rpt``
+placement       ``place.tcl``, ``scan.tcl``          ``2_place.odb`` and ``.def``, ``scan_chains.txt``,
+                                                     ``reports/2_place_timing.rpt``
+picture         ``picture.tcl``                      ``doc/layout.png``
+check           ``check_floorplan.py``               pass or fail on the two DEFs
+==============  ===================================  ===============================================
+
+``make floorplan``, ``make place``, ``make layout-picture`` and
+``make check-floorplan`` run them. Every run is pinned to four threads
+(``PNR_THREADS``). The numbers that the scripts and the check share are in
+``flow/settings.tcl``.
+
+Outline
+-------
+
+The core is a 2:1 rectangle that the standard cells, their scan flops and the
+macros fill to 63%. The script adds up the areas from the netlist:
+
+* the standard cells as synthesized,
+* the scan allowance, which is what each flop grows by when it becomes its scan
+  twin (``DFFHQNx1`` at 0.2916 um2 becomes ``SDFHx1`` at 0.3645 um2), and
+* the macros, 17,411 um2 (4 x 351, 6 x 702, 6 x 1,404 and 12 x 281).
+
+The core area is their sum over 0.63. Its height is the square root of half
+that area, rounded up to whole rows of 0.27 um, and its width is twice the
+height, rounded up to whole sites of 0.054 um. The die adds a margin of
+2.16 um on each side (eight rows, and a whole number of M4 and M5 tracks),
+which leaves room for the pins' wires. The taps are not counted.
+
+For the first full-size synthesis (six engines, 129,329 cells) this gives:
+
+==========================  ====================
+standard cells              17,624 um2
+scan allowance (21,611)     1,575 um2
+macros                      17,416 um2
+core                        341.33 x 170.64 um
+die                         345.65 x 174.96 um
+utilization                 62.9%
+==========================  ====================
+
+The plan's 310 x 155 um rested on 13,000 um2 of cells. The outline is fixed
+at RTL freeze from the frozen netlist, as the specification's section
+"Outline" says.
+
+Macros
+------
+
+Every macro has its pins on M4 along its west side in the normal (R0)
+orientation. Mirrored about the y axis (MY), the pins face east. The script
+finds each macro by its master and its instance name, so a renamed or missing
+SRAM stops the floorplan.
+
+=====================  ============================================  ===================  ===============================
+group                  instances                                     master, um           place
+=====================  ============================================  ===================  ===============================
+input buffer           ``u_re_in.g_bank[b].u_sram.u_macro``          256x32, 8.36 x 42    two columns of two at the middle
+                                                                                          of the west edge, all MY
+pilot ring             ``u_pilot.g_ring[k].u_sram.u_macro``          256x64, 16.72 x 42   north edge of the west half
+accumulators           ``u_accum.g_set[s].g_word[w].u_sram.u_macro`` 256x128, 16.72 x 84  one row on the south edge of the
+                                                                                          west half
+engine buffers         ``g_engine[e].u_engine.u_matrix_rf.u_macro``, 128x64 two-port,     a pair beside each engine, engines
+                       ``u_factor_rf.u_macro``                       8.36 x 33.6          0 to 2 north, 3 to 5 south
+C/I buffers            ``u_rank.g_set[s].u_sram.u_macro``            256x64, 16.72 x 42   stacked at the middle of the east
+                                                                                          edge, pins west
+=====================  ============================================  ===================  ===============================
+
+Macros along the north and south edges come in facing pairs: the first is MY
+and the second R0, so their pin edges face each other across one channel of
+8 um. Pairs stand back to back, two halos (4 um) apart. For example the
+accumulator row is ``ACC0 | 8 | ACC1 4 ACC2 | 8 | ACC3 4 ACC4 | 8 | ACC5``,
+which is 6 x 16.72 + 3 x 8 + 2 x 4 = 132.3 um long. It starts 8 um east of
+the input buffer's second column (which ends 32.7 um into the core), so it
+reaches about 14 um past the middle of a 310 um core. Each engine's pair is
+centered in its third of the east half, between the end of the accumulator
+row and a margin of 16 um before the C/I buffers.
+
+Keep-outs
+~~~~~~~~~
+
+Rows are cut 2 um (the halo) around every macro, and row pieces shorter than
+14 um are dropped, because such pieces get no well tap. An 8 um channel
+therefore holds no cells: its 4 um between the halos is below 14 um. Stacked
+macros stand exactly two halos apart, on the 0.048 um M4 track grid, so no row
+fits between them. At the open end of every facing pair's channel a soft
+blockage, 8 um deep and as wide as the pair, keeps global placement from
+crowding the channel's mouth, where all of the pair's pins fan out.
+
+Macro origins lie on 0.432 um in x (a common multiple of the 0.054 um site
+and the 0.048 um M5 pitch) and on 2.16 um in y (rows and M4 tracks), or on
+0.048 um for the upper macro of a stack. Since the pins sit 0.060 um above a
+multiple of 0.288 um from the macro's origin, every pin is then on an M4
+track.
+
+Pins
+----
+
+========  =============================================  =====  ==================================
+edge      ports                                          layer  where
+========  =============================================  =====  ==================================
+west      ``s_axis_re_*``                                M4     beside the input buffer
+east      ``m_axis_res_*``                               M4     beside the C/I buffers
+north     ``s_axil_*``, ``ctl_phase``                    M5     west half
+south     ``rst_n``, ``scan_en``, ``test_mode``          M5     west of the accumulators
+south     ``scan_in[15:0]``, ``scan_out[15:0]``          M5     anywhere along the edge
+south     ``clk``                                        M5     2 um from the south-west corner
+========  =============================================  =====  ==================================
+
+Where a macro stands against an edge, that stretch of the edge (with the
+halo) is closed to pins, because the macro's obstruction covers the pin
+layer.
+
+Clock tap sites
+---------------
+
+The trunk is a clock tree item, but its sites are reserved at the floorplan.
+The script keeps a 2.16 x 1.62 um site free of cells (a hard blockage) for
+the root buffer beside the clock pin and for each of the four tap buffers:
+
+=================  ===============================================================
+site               place
+=================  ===============================================================
+root               above the clock pin, in the south-west corner
+west               middle of the west half, in the band between the accumulators
+                   and the pilot ring
+engines north      middle of the engines, halfway between the die's middle and the
+                   north buffers
+engines south      the same, toward the south buffers
+east               24 um west of the C/I buffers, at the die's middle
+=================  ===============================================================
+
+A site that would land on a well tap moves east by whole sites.
+``clock_taps.tcl`` gives the sites and each tap's trunk path as corner points:
+north on M7 from the root into the band, east on M6 along it, and north or
+south on M7 to the tap.
+
+Power grid
+----------
+
+=======  ===============  ===========  ==========  ===========================
+layer    use              width, um    pitch, um   joins
+=======  ===============  ===========  ==========  ===========================
+M1, M2   followpins       0.018        rows        each other, M5
+M5       straps           0.12         2.16        M6; M4 rails of the SRAMs
+M6       straps           0.288        4.32        M7
+M7       straps           0.544        8.64        M8
+M8       mesh, power      1.6          6.4         M9
+M9       mesh, power      1.6          6.4         the micro-bumps
+=======  ===============  ===========  ==========  ===========================
+
+Each pitch holds one VDD and one VSS strap. Over the SRAMs, a macro grid puts
+M5 straps on their M4 supply rails and joins them to the core's M6. The via
+arrays between M6 and M7 and between M7 and M8 are given a cut pitch of
+0.078 um, and those between M8 and M9 one of 0.114 um, because the default
+arrays break the kit's cut spacing there. M8 and M9 straps of 1.6 um need
+1 um of spacing by the technology's table, which sets the 6.4 um pitch at
+half coverage of each layer.
+
+The SoC's micro-bumps land on a 40 um checkerboard of VDD and VSS, so each
+rail has one bump for every 2 x 40 x 40 = 3,200 um2. ``pdn.tcl`` writes the
+feed points to ``build/pnr/power_sources.toml`` for sign-off's drop
+analysis: for each bump, points every 4 um along each M9 strap of its net
+that crosses its 16 um pad.
+
+Sizing
+~~~~~~
+
+The grid is sized for 200 mW. The SRAMs take 80 mW by the specification's
+estimate. The logic took 53 mW at placement of the first full netlist (SS,
+the timer's default activity, no clock tree), and we allow 67 mW more for the
+clock tree and a busier workload. At 0.63 V that is 0.32 A a rail, or
+5.4 uA/um2 over a 58,000 um2 core.
+
+Each bump feeds a patch of about 3,200 um2. For a sheet of resistance R fed
+at the middle of a round patch of radius r = 32 um from a pad of radius
+a = 8 um, the drop to the patch's edge is about
+
+    V = J R A (ln(r / a) - 1/2) / (2 pi)
+
+with J the current density and A the patch area. Sign-off takes about 0.4 ohm
+per square for M9, as sign-off's extraction reads it, and the same for M8.
+Each rail has a quarter of each layer, so
+R = 1.6 ohm per square, and V = 5.4e-6 x 1.6 x 3,200 x 0.89 / 6.28 = 3.9 mV
+(0.6% of 0.63 V). The straps below M8 spread the current only over a few um
+and add well under a millivolt. That leaves most of the 3% budget
+(18.9 mV) as margin for the error of this estimate, which treats the two
+meshes as one even sheet. The drop is measured by sign-off's ``ir`` check on
+the routed layout.
+
+Scan
+----
+
+``scan.tcl`` swaps every plain flop for its scan twin after the floorplan
+(``scan_replace`` fails on ASAP7), by rebuilding the instance under its own
+name:
+
+====================  =================  ============================================
+flop                  scan twin          note
+====================  =================  ============================================
+``DFFHQNx1`` to x3    ``SDFHx1`` to x3   QN kept
+``DFFLQNx1`` to x3    ``SDFLx1`` to x3   QN kept
+``DFFHQx4``           ``SDFHx4``         an inverter on D, so QN carries the old Q
+``DFFASRHQNx1``       none               the reset synchronizer, left plain
+====================  =================  ============================================
+
+After the first global placement, ``scan_stitch`` orders the scan flops by
+place and joins them, SI from the previous flop's QN, SE from ``scan_en``.
+The ``ctl_clk`` flops (``all_registers -clock ctl_clk``) get chains of their
+own, as many as their share of the flops rounded (one, with 474 of 21,611
+flops), and the ``clk`` flops take the other chains. Each group is cut into
+vertical strips of equal count; a chain runs up the west half of its strip
+and back down the east half, so both its ends are near the south edge. The
+strips are then given ``scan_in[k]`` and ``scan_out[k]`` in the order of the
+pins along the south edge. A second, incremental global placement follows,
+so the placer sees the chains' nets.
+
+Chains within each clock differ by at most one flop. With one ``ctl_clk``
+chain, the ``clk`` chains are longer than an even split (1,410 against
+1,351), and the longest chain sets the shift length.
+
+ASAP7's scan flops have QN only, so every flop inverts the chain.
+``scan_chains.txt`` lists each chain from ``scan_in`` to ``scan_out``, one flop
+a line with its place and an ``inverted`` column: 1 when the flop's QN holds
+the complement of the bit shifted in at ``scan_in``. The first flop of a chain
+is inverted, the second not, and so on. A chain of odd length gives the
+complement at ``scan_out``.
+
+Checks
+------
+
+``check_floorplan.py`` reads both DEFs and ``flow/settings.tcl`` and fails
+unless:
+
+* the floorplan's cells and macros fill 63% +- 2 points of the core, and the
+  core is 2:1,
+* all 28 macros are in the core, on the grid and tracks, with their pin edges
+  at least a channel away from the core's edge,
+* side-by-side macros stand at least two halos apart, and a channel apart
+  where a pin edge faces the other macro,
+* no cell lies within a halo of a macro,
+* every pin is on its edge, the north pins in the west half, and ``clk``
+  within 30 um of the south-west corner,
+* 16 chains run from ``scan_in`` to ``scan_out`` (through buffers), hold
+  every scan flop once, keep each to one clock (traced from the flop's clock
+  pin to the divider's gate), differ by at most one flop within a clock, and
+  none ends on the reset synchronizer, and
+* no routing layer above M7 is set in the flow's scripts.
+
+It was shown to fail on a placed DEF with ``s_axis_re_tdata[0]`` moved to the
+east edge, and on one with an input buffer turned to face the die's edge
+(``runs/2_place_check.rst``).
