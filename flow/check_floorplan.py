@@ -168,7 +168,8 @@ def check_macros(checker, design, sizes, settings):
     margin = float(settings["core_margin"])
     core = (llx + margin, lly + margin, urx - margin, ury - margin)
     boxes = macro_boxes(design, sizes)
-    checker.check(len(boxes) == 28, "%d macros placed" % len(boxes))
+    macros = [name for name, (master, _) in design.components.items() if master.startswith(("fakeram", "fakeregfile"))]
+    checker.check(macros and len(boxes) == len(macros), "%d of %d macros placed" % (len(boxes), len(macros)))
     for name, (x0, y0, x1, y1, pin_side, orient) in sorted(boxes.items()):
         inside = x0 >= core[0] - 1e-6 and y0 >= core[1] - 1e-6 and x1 <= core[2] + 1e-6 and y1 <= core[3] + 1e-6
         on_grid = abs(y0 / step_y - round(y0 / step_y)) < 1e-6 and abs(x0 * 1000 - round(x0 * 1000)) < 1e-6
