@@ -139,7 +139,8 @@ module tni_tb;
     if (!rst_n) begin
       edges_since_release <= 0;
       edges_in_reset <= edges_in_reset + 1;
-      if (edges_in_reset >= 2) begin
+      // the register file's reset arrives up to two ctl_clk edges after rst_n falls
+      if (edges_in_reset >= 3) begin
         checks_on <= 1'b1;
         register_reset_done <= 1'b0;
         register_open <= 1'b0;
@@ -665,10 +666,12 @@ module tni_tb;
     logic data_done;
     logic response_done;
     logic edge_now;
+    logic accepting_edge_passed;
     longint start;
     address_done = 1'b0;
     data_done = 1'b0;
     response_done = 1'b0;
+    accepting_edge_passed = 1'b0;
     response = 2'bxx;
     ctl_launch();
     awaddr = address;
@@ -711,7 +714,9 @@ module tni_tb;
         if (data_done) begin
           wvalid = 1'b0;
         end
-      end else if (ctl_phase && awvalid && awready && wvalid && wready) begin
+      end else if (ctl_phase && !accepting_edge_passed) begin
+        // the coming edge is the first to see both valids, which accepts the write
+        accepting_edge_passed = 1'b1;
         fire_armed();
       end
     end
@@ -1248,9 +1253,11 @@ module tni_tb;
       fail($sformatf("first RE beat after hard reset taken on edge %0d after release, expected edge 4",
                      accept_edge - release_edge + 1));
     end
+    // The first edge after the register file's reset accepts the read, and
+    // arready follows in the next ctl_clk cycle.
     wait (side_done);
-    if (ar_accept_cycle != register_open_cycle) begin
-      fail($sformatf("first register read taken %0d cycles after the first allowed ctl_clk edge",
+    if (ar_accept_cycle != register_open_cycle + 2) begin
+      fail($sformatf("first register read completed its handshake %0d cycles after the first allowed ctl_clk edge, expected 2",
                      ar_accept_cycle - register_open_cycle));
     end
     if (side_response !== RESP_OKAY || side_value !== ID_VALUE) begin
@@ -1273,8 +1280,8 @@ module tni_tb;
     wait_cycles(6);
     hard_reset_release();
     wait (side_done);
-    if (aw_accept_cycle != register_open_cycle) begin
-      fail($sformatf("first register write taken %0d cycles after the first allowed ctl_clk edge",
+    if (aw_accept_cycle != register_open_cycle + 2) begin
+      fail($sformatf("first register write completed its handshake %0d cycles after the first allowed ctl_clk edge, expected 2",
                      aw_accept_cycle - register_open_cycle));
     end
     if (side_response !== RESP_OKAY) begin
@@ -1523,8 +1530,9 @@ module tni_tb;
     beat_edge = re_accept_cycle;
     if (arm_re_beat) begin
       fail("tuser beat could not be offered on the commit's edge");
-    end else if (beat_edge != aw_accept_cycle) begin
-      fail($sformatf("tuser beat taken %0d cycles from the commit's edge", beat_edge - aw_accept_cycle));
+    end else if (aw_accept_cycle != beat_edge + 2) begin
+      fail($sformatf("commit's awready came %0d cycles after the edge that took the tuser beat, expected 2",
+                     aw_accept_cycle - beat_edge));
     end
     arm_re_beat = 1'b0;
     @(negedge clk);
