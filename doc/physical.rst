@@ -1,10 +1,11 @@
 Poggibonsix-TNI physical implementation
 =======================================
 
-``tni`` is one flat ASAP7 block with 28 SRAM macros. The scripts in ``flow/``
+``tni`` is one flat ASAP7 block with 16 SRAMs and two buffers for each solver
+engine (22 macros at three engines, 28 at six). The scripts in ``flow/``
 take the synthesized netlist to a placed database in two stages, and the
 clock tree and routing stages continue from there. They use OpenROAD's
-commands and variables only; ``tools/README.rst`` says which tool runs them.
+commands and variables only, and ``tools/README.rst`` says which tool runs them.
 The specification's section "Physical plan" sets the targets. This document
 derives the sizes and margins that the scripts use.
 
@@ -37,7 +38,8 @@ macros fill to 63%. The script adds up the areas from the netlist:
 * the standard cells as synthesized,
 * the scan allowance, which is what each flop grows by when it becomes its scan
   twin (``DFFHQNx1`` at 0.2916 um2 becomes ``SDFHx1`` at 0.3645 um2), and
-* the macros, 17,411 um2 (4 x 351, 6 x 702, 6 x 1,404 and 12 x 281).
+* the macros, 351 um2 for each 256x32, 702 for each 256x64, 1,404 for each
+  256x128 and 281 for each two-port buffer.
 
 The core area is their sum over 0.63. Its height is the square root of half
 that area, rounded up to whole rows of 0.27 um, and its width is twice the
@@ -45,20 +47,21 @@ height, rounded up to whole sites of 0.054 um. The die adds a margin of
 2.16 um on each side (eight rows, and a whole number of M4 and M5 tracks),
 which leaves room for the pins' wires. The taps are not counted.
 
-For the first full-size synthesis (six engines, 129,329 cells) this gives:
+Synthesis sets ``ENGINES`` to 3 (89,997 cells), which gives:
 
 ==========================  ====================
-standard cells              17,624 um2
-scan allowance (21,611)     1,575 um2
-macros                      17,416 um2
-core                        341.33 x 170.64 um
-die                         345.65 x 174.96 um
-utilization                 62.9%
+standard cells              12,159 um2
+scan allowance (15,536)     1,133 um2
+macros (22)                 15,730 um2
+core                        304.07 x 152.01 um
+die                         308.39 x 156.33 um
+utilization                 62.8%
 ==========================  ====================
 
-The plan's 310 x 155 um rested on 13,000 um2 of cells. The outline is fixed
-at RTL freeze from the frozen netlist, as the specification's section
-"Outline" says.
+A trial netlist with six engines (129,329 cells, 17,624 um2 of cells and 28
+macros) gave a core of 341.33 x 170.64 um, and every macro group fitted there
+too. The outline is fixed at RTL freeze from the frozen netlist, as the
+specification's section "Outline" says.
 
 Macros
 ------
@@ -76,8 +79,8 @@ input buffer           ``u_re_in.g_bank[b].u_sram.u_macro``          256x32, 8.3
 pilot ring             ``u_pilot.g_ring[k].u_sram.u_macro``          256x64, 16.72 x 42   north edge of the west half
 accumulators           ``u_accum.g_set[s].g_word[w].u_sram.u_macro`` 256x128, 16.72 x 84  one row on the south edge of the
                                                                                           west half
-engine buffers         ``g_engine[e].u_engine.u_matrix_rf.u_macro``, 128x64 two-port,     a pair beside each engine, engines
-                       ``u_factor_rf.u_macro``                       8.36 x 33.6          0 to 2 north, 3 to 5 south
+engine buffers         ``g_engine[e].u_engine.u_matrix_rf.u_macro``, 128x64 two-port,     a pair beside each engine, the first
+                       ``u_factor_rf.u_macro``                       8.36 x 33.6          half north, the rest south
 C/I buffers            ``u_rank.g_set[s].u_sram.u_macro``            256x64, 16.72 x 42   stacked at the middle of the east
                                                                                           edge, pins west
 =====================  ============================================  ===================  ===============================
@@ -88,9 +91,13 @@ and the second R0, so their pin edges face each other across one channel of
 accumulator row is ``ACC0 | 8 | ACC1 4 ACC2 | 8 | ACC3 4 ACC4 | 8 | ACC5``,
 which is 6 x 16.72 + 3 x 8 + 2 x 4 = 132.3 um long. It starts 8 um east of
 the input buffer's second column (which ends 32.7 um into the core), so it
-reaches about 14 um past the middle of a 310 um core. Each engine's pair is
-centered in its third of the east half, between the end of the accumulator
-row and a margin of 16 um before the C/I buffers.
+reaches about 14 um past the middle of a 304 um core. The engines' pairs
+share the span between the end of the accumulator row (plus 8 um) and a
+margin of 16 um before the C/I buffers. The first half of the engines,
+rounded up, stand along the north edge and the rest along the south edge,
+and each row's pairs are centered in equal shares of the span. With six
+engines that is engines 0 to 2 north and 3 to 5 south, as planned. With three,
+engines 0 and 1 stand north and engine 2 stands south in the middle.
 
 Keep-outs
 ~~~~~~~~~
@@ -158,7 +165,7 @@ Power grid
 layer    use              width, um    pitch, um   joins
 =======  ===============  ===========  ==========  ===========================
 M1, M2   followpins       0.018        rows        each other, M5
-M5       straps           0.12         2.16        M6; M4 rails of the SRAMs
+M5       straps           0.12         2.16        M6, and the SRAMs' M4 rails
 M6       straps           0.288        4.32        M7
 M7       straps           0.544        8.64        M8
 M8       mesh, power      1.6          6.4         M9
@@ -182,11 +189,11 @@ that crosses its 16 um pad.
 Sizing
 ~~~~~~
 
-The grid is sized for 200 mW. The SRAMs take 80 mW by the specification's
-estimate. The logic took 53 mW at placement of the first full netlist (SS,
-the timer's default activity, no clock tree), and we allow 67 mW more for the
-clock tree and a busier workload. At 0.63 V that is 0.32 A a rail, or
-5.4 uA/um2 over a 58,000 um2 core.
+The grid is sized for 200 mW. The SRAMs take 80 mW with six engines by the
+specification's estimate (65 mW with three). The logic took 47 mW at
+placement (SS, the timer's default activity, no clock tree), and we allow the
+rest for the clock tree and a busier workload. At 0.63 V that is 0.32 A a
+rail, or 6.9 uA/um2 over the 46,222 um2 core.
 
 Each bump feeds a patch of about 3,200 um2. For a sheet of resistance R fed
 at the middle of a round patch of radius r = 32 um from a pad of radius
@@ -197,8 +204,8 @@ a = 8 um, the drop to the patch's edge is about
 with J the current density and A the patch area. Sign-off takes about 0.4 ohm
 per square for M9, as sign-off's extraction reads it, and the same for M8.
 Each rail has a quarter of each layer, so
-R = 1.6 ohm per square, and V = 5.4e-6 x 1.6 x 3,200 x 0.89 / 6.28 = 3.9 mV
-(0.6% of 0.63 V). The straps below M8 spread the current only over a few um
+R = 1.6 ohm per square, and V = 6.9e-6 x 1.6 x 3,200 x 0.89 / 6.28 = 5.0 mV
+(0.8% of 0.63 V). The straps below M8 spread the current only over a few um
 and add well under a millivolt. That leaves most of the 3% budget
 (18.9 mV) as margin for the error of this estimate, which treats the two
 meshes as one even sheet. The drop is measured by sign-off's ``ir`` check on
@@ -223,17 +230,17 @@ flop                  scan twin          note
 After the first global placement, ``scan_stitch`` orders the scan flops by
 place and joins them, SI from the previous flop's QN, SE from ``scan_en``.
 The ``ctl_clk`` flops (``all_registers -clock ctl_clk``) get chains of their
-own, as many as their share of the flops rounded (one, with 474 of 21,611
+own, as many as their share of the flops rounded (one, with 474 of 15,536
 flops), and the ``clk`` flops take the other chains. Each group is cut into
-vertical strips of equal count; a chain runs up the west half of its strip
+vertical strips of equal count. A chain runs up the west half of its strip
 and back down the east half, so both its ends are near the south edge. The
 strips are then given ``scan_in[k]`` and ``scan_out[k]`` in the order of the
 pins along the south edge. A second, incremental global placement follows,
 so the placer sees the chains' nets.
 
 Chains within each clock differ by at most one flop. With one ``ctl_clk``
-chain, the ``clk`` chains are longer than an even split (1,410 against
-1,351), and the longest chain sets the shift length.
+chain, the ``clk`` chains are longer than an even split (1,005 against 971),
+and the longest chain sets the shift length.
 
 ASAP7's scan flops have QN only, so every flop inverts the chain.
 ``scan_chains.txt`` lists each chain from ``scan_in`` to ``scan_out``, one flop
@@ -250,7 +257,7 @@ unless:
 
 * the floorplan's cells and macros fill 63% +- 2 points of the core, and the
   core is 2:1,
-* all 28 macros are in the core, on the grid and tracks, with their pin edges
+* every macro of the netlist is placed in the core, on the grid and tracks, with their pin edges
   at least a channel away from the core's edge,
 * side-by-side macros stand at least two halos apart, and a channel apart
   where a pin edge faces the other macro,

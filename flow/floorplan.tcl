@@ -164,21 +164,25 @@ put_macro [lindex $ci 0] $ci_x [snap_up [expr {$ci_y + $ci_height + 2 * $macro_h
 # 0 to 2 on the north edge and 3 to 5 on the south edge of the east half.
 set matrix [find_macros fakeregfile_128x64 g_engine(*).u_engine.u_matrix_rf.u_macro]
 set factor [find_macros fakeregfile_128x64 g_engine(*).u_engine.u_factor_rf.u_macro]
+# With an odd count the north row takes the extra engine.
 set engines [dict size $matrix]
-set columns [expr {($engines + 1) / 2}]
+set north_engines [expr {($engines + 1) / 2}]
 set engine_west [expr {max($accum_end, $x0 + $core_width / 2.0) + $pin_channel}]
 set engine_east [expr {$ci_x - 2 * $pin_channel}]
-set band [expr {($engine_east - $engine_west) / $columns}]
 lassign [macro_size [dict get $matrix 0]] rf_width rf_height
 set pair_width [row_width [list [dict get $matrix 0] [dict get $factor 0]]]
 for {set engine 0} {$engine < $engines} {incr engine} {
-  set column [expr {$engine % $columns}]
-  set x [expr {$engine_west + ($column + 0.5) * $band - $pair_width / 2}]
-  if {$engine < $columns} {
+  if {$engine < $north_engines} {
+    set count $north_engines
+    set column $engine
     set y [expr {floor(($y1 - $rf_height) / $macro_y_step) * $macro_y_step}]
   } else {
+    set count [expr {$engines - $north_engines}]
+    set column [expr {$engine - $north_engines}]
     set y $y0
   }
+  set band [expr {($engine_east - $engine_west) / $count}]
+  set x [expr {$engine_west + ($column + 0.5) * $band - $pair_width / 2}]
   place_row [list [dict get $matrix $engine] [dict get $factor $engine]] $x $y
 }
 
