@@ -21,7 +21,7 @@ whole run                   41 s of wall time on 4 threads, 1.1 GB
 scan chains                 15 on clk of 1,004 or 1,005 flops,
                             1 on ctl_clk of 474
 ``check_floorplan.py``      every check passed
-``signoff run --early``     see below
+global route (estimate)     22.5% of resources, 198 tracks over
 ==========================  ========================================
 
 Timing at SS in ``func``, ideal clocks, placement parasitics, before any
@@ -57,6 +57,28 @@ Also in the report: ``rst_n`` reaches ``m_axis_res_tvalid`` combinationally
 (the handshake outputs are gated by the asynchronous reset) and misses the
 reset's 952 ps bound together with the port's 500 ps output budget by
 67.6 ps.
+
+Congestion and the early sign-off
+---------------------------------
+
+A global route of the placed design (M2 to M7, adjustment 0.25) left 198
+tracks over the adjusted capacity on 184 gcell edges, all with free tracks.
+Two thirds of them lie at x = 30 to 40 um and y = 0 to 20 um, at the west end
+of the accumulator row: nets from the south-west corner to the east meet the
+row there, and over the macros only M5 to M7 are free, with M6 the one
+horizontal layer. The channels and their mouths showed none.
+
+``signoff run signoff/tni.toml --early build/pnr/2_place.def`` took 3.6
+minutes. Lock, placement (taps, 95,566 cells), exceptions and constrained
+passed. ``sdc`` failed on the scan ports::
+
+    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: no [[timing.port]] gives input_ns (the SDC has [0, 0.4] ns as written at SS)
+    fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 13 more: no [[timing.port]] gives output_ns (the SDC has [0, 0.4] ns as written at SS)
+
+The functional constraints give the stitched scan ports a 400 ps budget in
+``func``, and the limits give them one only in ``shift``, so one of the two
+must change. The placement itself passed everything that the early run
+judges.
 
 Not checked here
 ----------------
