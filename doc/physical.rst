@@ -71,19 +71,19 @@ orientation. Mirrored about the y axis (MY), the pins face east. The script
 finds each macro by its master and its instance name, so a renamed or missing
 SRAM stops the floorplan.
 
-=====================  ============================================  ===================  ===============================
-group                  instances                                     master, um           place
-=====================  ============================================  ===================  ===============================
-input buffer           ``u_re_in.g_bank[b].u_sram.u_macro``          256x32, 8.36 x 42    two columns of two at the middle
-                                                                                          of the west edge, all MY
-pilot ring             ``u_pilot.g_ring[k].u_sram.u_macro``          256x64, 16.72 x 42   north edge of the west half
-accumulators           ``u_accum.g_set[s].g_word[w].u_sram.u_macro`` 256x128, 16.72 x 84  one row on the south edge of the
-                                                                                          west half
-engine buffers         ``g_engine[e].u_engine.u_matrix_rf.u_macro``, 128x64 two-port,     a pair beside each engine, the first
-                       ``u_factor_rf.u_macro``                       8.36 x 33.6          half north, the rest south
-C/I buffers            ``u_rank.g_set[s].u_sram.u_macro``            256x64, 16.72 x 42   stacked at the middle of the east
-                                                                                          edge, pins west
-=====================  ============================================  ===================  ===============================
+=====================  ==============================================  ===================  ===============================
+group                  instances                                       master, um           place
+=====================  ==============================================  ===================  ===============================
+input buffer           ``u_re_in.g_bank[b].u_sram.u_macro``            256x32, 8.36 x 42    two columns of two at the middle
+                                                                                            of the west edge, all MY
+pilot ring             ``u_pilot.g_ring[k].u_sram.u_macro``            256x64, 16.72 x 42   north edge of the west half
+accumulators           ``u_accum.g_set[s].g_word[w].u_sram.u_macro``   256x128, 16.72 x 84  one row on the south edge of the
+                                                                                            west half
+engine buffers         ``g_engine[e].u_engine.u_matrix_rf.u_macro``,   128x64 two-port,     a pair beside each engine, the first
+                       ``u_factor_rf.u_macro``                         8.36 x 33.6          half north, the rest south
+C/I buffers            ``u_rank.g_set[s].u_sram.u_macro``              256x64, 16.72 x 42   stacked at the middle of the east
+                                                                                            edge, pins west
+=====================  ==============================================  ===================  ===============================
 
 Macros along the north and south edges come in facing pairs: the first is MY
 and the second R0, so their pin edges face each other across one channel of
