@@ -208,8 +208,17 @@ R = 1.6 ohm per square, and V = 6.9e-6 x 1.6 x 3,200 x 0.89 / 6.28 = 5.0 mV
 (0.8% of 0.63 V). The straps below M8 spread the current only over a few um
 and add well under a millivolt. That leaves most of the 3% budget
 (18.9 mV) as margin for the error of this estimate, which treats the two
-meshes as one even sheet. The drop is measured by sign-off's ``ir`` check on
-the routed layout.
+meshes as one even sheet.
+
+``place.tcl`` ends with the router's own drop analysis, fed at the bumps
+(40 um pitch, every other bump a rail, 16 um across). On the three-engine
+placement, at 99 mW (the timer's default activity and the SRAMs' Liberty
+power), it gave a worst drop of 6.1 mV (0.96%) on VDD and 6.2 mV (0.98%) on
+VSS, among the pilot regenerator's cells east of the pilot ring. Its M8 and
+M9 resistances are the extraction rules' (``set_layer_rc``), not sign-off's,
+so this is a check of the grid's connections and of the lower layers more
+than of the mesh. The drop that counts is sign-off's ``ir`` check on the
+routed layout, with the feed points above.
 
 Scan
 ----

@@ -39,10 +39,6 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
-# M8 and M9 carry no resistance in the platform, which stops the drop analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
 # Power feed points: the SoC's micro-bumps, VDD and VSS alternating on a
 # 40 um checkerboard. Each bump feeds the M9 straps of its net that cross its
 # pad, at points every 4 um along them.

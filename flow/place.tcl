@@ -44,5 +44,13 @@ report_checks -path_delay min -group_path_count 2 -digits 1 >> $report
 report_design_area >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+# Drop estimate with the timer's default activity, fed at the bumps. M8 and
+# M9 carry no resistance in the platform, which stops the analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_pdnsim_source_settings -bump_dx 40 -bump_dy 40 -bump_size 16 -bump_interval 2
+analyze_power_grid -net VDD -source_type BUMPS
+analyze_power_grid -net VSS -source_type BUMPS
+
 write_db $results/2_place.odb
 write_def $results/2_place.def
