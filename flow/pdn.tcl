@@ -58,8 +58,8 @@ foreach net_name {VDD VSS} {
   }
   set sources($net_name) {}
 }
-set columns [expr {int([um [$die xMax]] / $bump_pitch)}]
-set rows [expr {int([um [$die yMax]] / $bump_pitch)}]
+set columns [expr {int(floor(([um [$die xMax]] - $bump_pad / 2) / $bump_pitch + 0.5))}]
+set rows [expr {int(floor(([um [$die yMax]] - $bump_pad / 2) / $bump_pitch + 0.5))}]
 for {set i 0} {$i < $columns} {incr i} {
   for {set j 0} {$j < $rows} {incr j} {
     set net_name [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
