@@ -145,7 +145,7 @@ proc scan_stitch {order_file} {
   set scan_enable [port_net $block scan_en]
   set dbu [$block getDbUnitsPerMicron]
   set out [open $order_file w]
-  puts $out "# chain index instance clock x_um y_um inverted"
+  puts $out "# chain index instance clock x_um y_um inverted, instances as in the netlist, unescaped"
   puts $out "# inverted: the flop's QN holds the complement of the bit shifted in at scan_in"
   foreach entry $by_x pin $pins {
     lassign $entry mean chain
@@ -163,7 +163,7 @@ proc scan_stitch {order_file} {
         set previous [odb::dbNet_create $block "[$inst getName]_scan"]
         [$inst findITerm QN] connect $previous
       }
-      puts $out [format "%d %d %s %s %.2f %.2f %d" $k $index [$inst getName] $clock \
+      puts $out [format "%d %d %s %s %.2f %.2f %d" $k $index [string map {\\ {}} [$inst getName]] $clock \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {($index + 1) % 2}]]
       incr index
     }
