@@ -6,7 +6,7 @@ BUILD ?= build
 RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 # size parameter, set from the first synthesis
-ENGINES ?= 6
+ENGINES ?= 3
 
 # platform
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
