@@ -15,10 +15,14 @@ global_placement -timing_driven -density $place_density
 scan_stitch $results/scan_chains.txt
 global_placement -timing_driven -density $place_density -incremental
 
-# electrical repair and legal placement
-estimate_parasitics -placement
-repair_design
-detailed_placement
+# Electrical repair and legal placement, twice. The first round leaves the
+# accumulator's set select (a few hundred loads behind one of the placer's
+# buffers) at 2.4 ns of slew, and the second, on legal places, repairs it.
+foreach round {1 2} {
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

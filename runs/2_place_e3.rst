@@ -15,27 +15,18 @@ Results
 
 ==========================  ========================================
 floorplan utilization       62.8% (check: 63% +- 2)
-area after placement        29,553 um2 (64% of the core)
-repair_design               121 buffers, 63 cells resized
-whole run                   41 s of wall time on 4 threads, 1.1 GB
+area after placement        29,559 um2 (64% of the core)
+repair_design               195 buffers, 107 cells resized, two rounds
+whole run                   45 s of wall time on 4 threads, 1.1 GB
 scan chains                 15 on clk of 1,004 or 1,005 flops,
                             1 on ctl_clk of 474
 ``check_floorplan.py``      every check passed
 global route (estimate)     22.5% of resources, 198 tracks over
+drop estimate               0.96% (VDD), 0.98% (VSS) at 99 mW
 ==========================  ========================================
 
-Timing at SS in ``func``, ideal clocks, placement parasitics, before any
-timing repair:
-
-=========  ==========  ============  ==================
-clock      WNS, ps     TNS, ps       failing endpoints
-=========  ==========  ============  ==================
-clk        -622.0      -98,987.3     1,043
-ctl_clk    +259.2      0             0
-=========  ==========  ============  ==================
-
-The worst ``clk`` paths all start at ``u_accum.closed_set`` and end at the
-ranker's ``u_rank.mk[*]``::
+The first run ended with the worst ``clk`` paths all from
+``u_accum.closed_set`` to the ranker's ``u_rank.mk[*]``::
 
      286  175.7   37.3   46.2  113.7 ^ wire11207/Y (BUFx24_ASAP7_75t_L)
        1    2.7   13.0   22.0  135.7 v u_accum._06454_/Y (CKINVDCx20_ASAP7_75t_L)
@@ -44,14 +35,33 @@ ranker's ``u_rank.mk[*]``::
      ...
                              -622.0   slack (VIOLATED)
 
-The select of the closed accumulator set drives 826 loads through one
-inverter, spread over both SRAM sets' read muxes, and the wire to the far end
-takes 1.15 ns. That is a fault of the netlist's structure, not of the
-floorplan: the register needs copies near its loads, or a buffer tree from
-repair. A fanout limit of 24 for ``repair_design`` was tried and made it
-worse (-1,501 ps), because repair then stripped the placer's buffers from
-this net and could not rebuild it (slew 2.3 ns at the flop), so the flow
-keeps no fanout limit of its own.
+The select of the closed accumulator set drives 826 loads behind two of the
+placer's buffers, and the wire to the far end took 1.15 ns, with 2.4 ns of
+slew at 24 pins that ``repair_design`` reported it could not mend
+(``RSZ-9430 ... still not met at 2 driver(s) ... such as wire11207/Y``). The
+same ``repair_design`` in a new session on the saved database mended it with
+72 buffers. So ``place.tcl`` now repairs and legalizes twice, and the second
+round does the same in the placing session. Two other tries were worse: a
+fanout limit of 24 (-1,501 ps, since repair then stripped the placer's
+buffers and could not rebuild the net) and a wire length limit of 170 um in
+the first round (-634 ps, the net untouched).
+
+Timing at SS in ``func``, ideal clocks, placement parasitics, no timing
+repair:
+
+=========================  ==========  ============  ==========  ============  ==================
+run                        clk WNS     clk TNS       ctl_clk     slew          failing endpoints
+                           (ps)        (ps)          WNS (ps)    violations    (clk)
+=========================  ==========  ============  ==========  ============  ==================
+one round of repair        -622.0      -98,987.3     +259.2      24            1,043
+two rounds                 -247.1      -89,716.5     +259.2      0             966
+=========================  ==========  ============  ==========  ============  ==================
+
+The worst ``clk`` path now lies inside the correlator, from
+``u_corr.beat_data_q[2]`` to ``u_corr.corr_im_q[95]``, through 25 cells of
+the pilot products and the accumulator's adder (1,138 ps of arrival). That is
+logic depth for synthesis or the RTL to shorten, not wire. The ``ctl_clk``
+domain has 259 ps to spare.
 
 Also in the report: ``rst_n`` reaches ``m_axis_res_tvalid`` combinationally
 (the handshake outputs are gated by the asynchronous reset) and misses the
