@@ -27,7 +27,9 @@ OPENROAD ?= openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
 # $(call equivalence,WORK_DIR,NETLIST,STAGES_DIR,ENGINES)
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real build folder with everything copied one level below. The scan outputs
-# come off both sides, and scan_en is held at 0.
+# come off both sides, and scan_en is held at 0. Without a named reset no
+# register pairs were found after 15 minutes, and the reference holds x (reads
+# past the end of an array), so an x there may take any value.
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
 equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
@@ -54,7 +56,9 @@ EQUIV_JOB_LINES = \
   "verilog_design1_top: 'tni'" \
   "verilog_design2_top: 'tni'" \
   "mode: replace" \
-  "golden_x: free" \
+  "reset: {rst_n: 0}" \
+  "reset_cycles: 8" \
+  "golden_x: dont_care" \
   "coarse_cells: true" \
   "clock: ['clk']" \
   "control_rule: off" \
