@@ -1,4 +1,4 @@
-# Floorplan of tni: outline, macros, channels, taps, pins, clock tap sites, scan swap and power grid
+# Floorplan of tni
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
@@ -160,11 +160,12 @@ set ci_y [expr {floor(($middle - $macro_halo - $ci_height) / $macro_y_step) * $m
 put_macro [lindex $ci 1] $ci_x $ci_y R0
 put_macro [lindex $ci 0] $ci_x [snap_up [expr {$ci_y + $ci_height + 2 * $macro_halo}] $macro_track_y] R0
 
-# Engine buffers: a facing pair (matrix, factor) beside each engine, engines
-# 0 to 2 on the north edge and 3 to 5 on the south edge of the east half.
+# Engine buffers: a facing pair (matrix, factor) beside each engine. The
+# first half of the engines, rounded up, stand on the north edge of the east
+# half and the rest on the south edge (0 to 2 and 3 to 5 with six), each
+# row's pairs centered in equal shares of the span.
 set matrix [find_macros fakeregfile_128x64 g_engine(*).u_engine.u_matrix_rf.u_macro]
 set factor [find_macros fakeregfile_128x64 g_engine(*).u_engine.u_factor_rf.u_macro]
-# With an odd count the north row takes the extra engine.
 set engines [dict size $matrix]
 set north_engines [expr {($engines + 1) / 2}]
 set engine_west [expr {max($accum_end, $x0 + $core_width / 2.0) + $pin_channel}]

@@ -1,4 +1,4 @@
-# Power grid: followpins, M5/M6/M7 straps, a power-only M8/M9 mesh and SRAM grids
+# Power grid of tni
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

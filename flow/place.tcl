@@ -1,9 +1,8 @@
-# Placement of tni: global placement, scan stitching, repair and legal placement
+# Placement of tni
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 load_stage 1_floorplan
-set block [ord::get_db_block]
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25

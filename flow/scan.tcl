@@ -1,4 +1,4 @@
-# Scan flop swap and chain stitching, by odb, since scan_replace fails on ASAP7
+# Scan flops and chains of tni, by odb, since scan_replace fails on ASAP7
 
 # The plain flops have QN only (DFFHQx4 aside), and so do their scan twins.
 # DFFHQx4 has Q: its twin gets an inverter on D, so QN carries the old Q.
