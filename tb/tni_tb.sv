@@ -1102,9 +1102,16 @@ module tni_tb;
     logic [31:0] after;
     logic aborted;
     aborted = aborts_received > aborts_before;
+    // The abort beat sets ABORTED before the output resets, so the read that
+    // first shows RESETTING clear must already show ABORTED.
     if (status[STATUS_ABORTED] !== aborted) begin
-      fail($sformatf("STATUS.ABORTED reads %0d after %0d abort beats", status[STATUS_ABORTED],
-                     aborts_received - aborts_before));
+      read_status(after);
+      if (aborted && after[STATUS_ABORTED]) begin
+        fail("STATUS.RESETTING read clear while STATUS.ABORTED was not yet set (it was set one read later)");
+      end else begin
+        fail($sformatf("STATUS.ABORTED reads %0d after %0d abort beats", after[STATUS_ABORTED],
+                       aborts_received - aborts_before));
+      end
     end
     if (aborts_received - aborts_before > 1) begin
       fail("more than one abort beat for one soft reset");
@@ -1137,6 +1144,7 @@ module tni_tb;
       return;
     end
     interval = tile_interval(32, 96);
+    $display("workload: tiles 32 to 96 took %0d cycles", tile_cycle(96) - tile_cycle(32));
     $display("FIGURE tile_interval %0d", interval);
     if (interval * engines > RATE_GOAL) begin
       fail($sformatf("tile interval %0d x %0d engines exceeds %0d", interval, engines, RATE_GOAL));
