@@ -54,10 +54,11 @@ counted from the mean clock arrival at the block's registers.
 
 In functional mode ``scan_en`` and ``test_mode`` must be 0.
 
-When ``rst_n`` falls, ``s_axis_re_tready`` and ``m_axis_res_tvalid`` fall at
-once. The AXI4-Lite ready and valid signals fall when the register file's
-reset arrives, which is up to two ``ctl_clk`` edges later; an access that
-completes in those edges acts on the register file before its reset.
+Every handshake output closes on the edge at which the logic behind it
+enters reset. After ``rst_n`` falls that is the first ``clk`` edge for the
+streams and up to the second ``ctl_clk`` edge for the register bus. A
+transfer that completes on that edge is taken by logic that is not yet in
+reset and is then lost with the rest of its domain's state.
 
 RE stream
 ~~~~~~~~~

@@ -3,7 +3,7 @@
 // ranker, and leave as one packet of C/I values per window on the east
 // stream. The register bus runs on ctl_clk, clk divided by two at the entry.
 module tni #(
-  parameter int ENGINES = 6
+  parameter int ENGINES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,7 +49,6 @@ module tni #(
 
   // clocks and resets
   logic ctl_clk;
-  logic rst_async;
   logic rst_sync;
   logic rst_proc;
   logic rst_ctl;
@@ -64,23 +63,11 @@ module tni #(
     .soft_reset_req (soft_reset_req),
     .ctl_clk        (ctl_clk),
     .ctl_phase      (ctl_phase),
-    .rst_async      (rst_async),
     .rst_sync       (rst_sync),
     .rst_proc       (rst_proc),
     .rst_ctl        (rst_ctl),
     .soft_active    (soft_active)
   );
-
-  // The stream handshakes also close on the synchronizer's output, which
-  // asserts with rst_n itself, so no beat is taken in the cycle before the
-  // units' registered resets arrive. The register bus keeps its own ctl_clk
-  // gating, because a clk-domain gate there would leave its outputs one clk
-  // period against the bus's 800 ps budget.
-  logic re_tready;
-  logic res_tvalid;
-
-  assign s_axis_re_tready = re_tready && !rst_async;
-  assign m_axis_res_tvalid = res_tvalid && !rst_async;
 
   // register file
   window_settings_t committed;
@@ -136,7 +123,7 @@ module tni #(
     .rst              (rst_proc),
     .s_axis_re_tdata  (s_axis_re_tdata),
     .s_axis_re_tvalid (s_axis_re_tvalid),
-    .s_axis_re_tready (re_tready),
+    .s_axis_re_tready (s_axis_re_tready),
     .s_axis_re_tlast  (s_axis_re_tlast),
     .s_axis_re_tuser  (s_axis_re_tuser),
     .committed        (committed),
@@ -296,7 +283,7 @@ module tni #(
     .ci_rd_addr        (ci_rd_addr),
     .ci_rd_data        (ci_rd_data),
     .m_axis_res_tdata  (m_axis_res_tdata),
-    .m_axis_res_tvalid (res_tvalid),
+    .m_axis_res_tvalid (m_axis_res_tvalid),
     .m_axis_res_tready (m_axis_res_tready),
     .m_axis_res_tlast  (m_axis_res_tlast),
     .aborted_event     (aborted_event),

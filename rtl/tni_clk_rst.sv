@@ -9,7 +9,6 @@ module tni_clk_rst (
   input  logic soft_reset_req,
   output logic ctl_clk,
   output logic ctl_phase,
-  output logic rst_async,
   output logic rst_sync,
   output logic rst_proc,
   output logic rst_ctl,
@@ -100,7 +99,6 @@ module tni_clk_rst (
   end
 
   assign ctl_phase = ctl_phase_q;
-  assign rst_async = synchronized_reset;
   assign rst_sync = rst_sync_q;
   assign rst_proc = rst_proc_q;
   assign rst_ctl = rst_ctl_q;
