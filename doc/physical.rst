@@ -19,7 +19,8 @@ floorplan       ``floorplan.tcl``, ``scan.tcl``,     ``1_floorplan.odb`` and ``.
                 ``pdn.tcl``                          ``clock_taps.tcl``, ``power_sources.toml``,
                                                      ``reports/floorplan.rpt``
 placement       ``place.tcl``, ``scan.tcl``          ``2_place.odb`` and ``.def``, ``scan_chains.txt``,
-                                                     ``reports/2_place_timing.rpt``
+                                                     ``reports/2_place_timing.rpt``,
+                                                     ``reports/2_place_congestion.rpt``
 picture         ``picture.tcl``                      ``doc/layout.png``
 check           ``check_floorplan.py``               pass or fail on the two DEFs
 ==============  ===================================  ===============================================

@@ -57,3 +57,6 @@ analyze_power_grid -net VSS -source_type BUMPS
 
 write_db $results/2_place.odb
 write_def $results/2_place.def
+
+# congestion estimate, after the database is written so that it keeps no routes
+global_route -allow_congestion -congestion_report_file $results/reports/2_place_congestion.rpt
