@@ -282,4 +282,4 @@ unless:
 
 It was shown to fail on a placed DEF with ``s_axis_re_tdata[0]`` moved to the
 east edge, and on one with an input buffer turned to face the die's edge
-(``runs/2_place_check.rst``).
+(``runs/2026-12-21-placement-trial.rst``).

@@ -21,7 +21,7 @@ whole run                   45 s of wall time on 4 threads, 1.1 GB
 scan chains                 15 on clk of 1,004 or 1,005 flops,
                             1 on ctl_clk of 474
 ``check_floorplan.py``      every check passed
-global route (estimate)     22.5% of resources, 198 tracks over
+global route (estimate)     180 tracks over on 166 gcell edges
 drop estimate               0.96% (VDD), 0.98% (VSS) at 99 mW
 ==========================  ========================================
 
@@ -71,8 +71,9 @@ reset's 952 ps bound together with the port's 500 ps output budget by
 Congestion and the early sign-off
 ---------------------------------
 
-A global route of the placed design (M2 to M7, adjustment 0.25) left 198
-tracks over the adjusted capacity on 184 gcell edges, all with free tracks.
+A global route of the placed design (M2 to M7, adjustment 0.25) used 22.5%
+of the resources and left 198 tracks over the adjusted capacity on 184 gcell
+edges, all with free tracks (180 on 166 after the second repair round).
 Two thirds of them lie at x = 30 to 40 um and y = 0 to 20 um, at the west end
 of the accumulator row: nets from the south-west corner to the east meet the
 row there, and over the macros only M5 to M7 are free, with M6 the one
