@@ -28,9 +28,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs: supply pins are M4 rails across each macro. The grid's halo is half
-# the rows' own, so the core straps still cross the first rail beside a macro.
-set sram_halo [expr {$macro_halo / 2}]
+# SRAMs: supply pins are M4 rails across each macro. The grid's halo is a
+# quarter of the rows' own, so the core straps still cross the first rail
+# beside a macro. At half the halo its edge cut M6 straps above the engine
+# buffers, and their vias to M5 were dropped.
+set sram_halo [expr {$macro_halo / 4}]
 define_pdn_grid -name sram -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE \
   -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
