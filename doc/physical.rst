@@ -48,14 +48,14 @@ height, rounded up to whole sites of 0.054 um. The die adds a margin of
 2.16 um on each side (eight rows, and a whole number of M4 and M5 tracks),
 which leaves room for the pins' wires. The taps are not counted.
 
-Synthesis sets ``ENGINES`` to 3 (89,997 cells), which gives:
+Synthesis sets ``ENGINES`` to 3 (87,741 cells), which gives:
 
 ==========================  ====================
-standard cells              12,159 um2
+standard cells              11,966 um2
 scan allowance (15,536)     1,133 um2
 macros (22)                 15,730 um2
-core                        304.07 x 152.01 um
-die                         308.39 x 156.33 um
+core                        302.94 x 151.47 um
+die                         307.26 x 155.79 um
 utilization                 62.8%
 ==========================  ====================
 
@@ -92,7 +92,7 @@ and the second R0, so their pin edges face each other across one channel of
 accumulator row is ``ACC0 | 8 | ACC1 4 ACC2 | 8 | ACC3 4 ACC4 | 8 | ACC5``,
 which is 6 x 16.72 + 3 x 8 + 2 x 4 = 132.3 um long. It starts 8 um east of
 the input buffer's second column (which ends 32.7 um into the core), so it
-reaches about 14 um past the middle of a 304 um core. The engines' pairs
+reaches about 15 um past the middle of a 303 um core. The engines' pairs
 share the span between the end of the accumulator row (plus 8 um) and a
 margin of 16 um before the C/I buffers. The first half of the engines,
 rounded up, stand along the north edge and the rest along the south edge,
@@ -194,7 +194,7 @@ The grid is sized for 200 mW. The SRAMs take 80 mW with six engines by the
 specification's estimate (65 mW with three). The logic took 47 mW at
 placement (SS, the timer's default activity, no clock tree), and we allow the
 rest for the clock tree and a busier workload. At 0.63 V that is 0.32 A a
-rail, or 6.9 uA/um2 over the 46,222 um2 core.
+rail, or 6.9 uA/um2 over the 45,886 um2 core.
 
 Each bump feeds a patch of about 3,200 um2. For a sheet of resistance R fed
 at the middle of a round patch of radius r = 32 um from a pad of radius
@@ -214,8 +214,8 @@ meshes as one even sheet.
 ``place.tcl`` ends with the router's own drop analysis, fed at the bumps
 (40 um pitch, every other bump a rail, 16 um across). On the three-engine
 placement, at 99 mW (the timer's default activity and the SRAMs' Liberty
-power), it gave a worst drop of 6.1 mV (0.96%) on VDD and 6.2 mV (0.98%) on
-VSS, among the pilot regenerator's cells east of the pilot ring. Its M8 and
+power), it gave a worst drop of 5.3 mV (0.84%) on VDD and 5.6 mV (0.90%) on
+VSS. Its M8 and
 M9 resistances are the extraction rules' (``set_layer_rc``), not sign-off's,
 so this is a check of the grid's connections and of the lower layers more
 than of the mesh. The drop that counts is sign-off's ``ir`` check on the

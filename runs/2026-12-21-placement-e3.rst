@@ -68,6 +68,33 @@ Also in the report: ``rst_n`` reaches ``m_axis_res_tvalid`` combinationally
 reset's 952 ps bound together with the port's 500 ps output budget by
 67.6 ps.
 
+Netlist after the reset change
+------------------------------
+
+Synthesis then gave a new three-engine netlist (87,741 cells) in which the
+stream handshakes follow the units' registered resets. The same flow, with
+the SRAM grid's halo cut to 0.5 um (29 vias between M5 and M6 above and
+below the engine buffers had been dropped at 1 um), gave:
+
+=========================  ==========  ============  ==========  ============  ==================
+netlist                    clk WNS     clk TNS       ctl_clk     slew          failing endpoints
+                           (ps)        (ps)          WNS (ps)    violations    (clk)
+=========================  ==========  ============  ==========  ============  ==================
+89,997 cells               -247.1      -89,716.5     +259.2      0             966
+87,741 cells               -413.9      -226,381.9    +98.5       0             1,606
+=========================  ==========  ============  ==========  ============  ==================
+
+The path from ``rst_n`` to ``m_axis_res_tvalid`` is gone. The worst ``clk``
+path is again in the correlator, from ``u_corr.beat_data_q[33]`` to
+``u_corr.corr_im_q[311]``: 300 ps of logic, then 580 ps in a chain of the
+placer's buffers (``load_slew*``, ``rebuffer*``) that carry one signal to the
+products of every cell, then 400 ps of adder. The broadcast needs register
+copies nearer its loads. The ``ctl_clk`` slack fell to 98.5 ps, on the path
+from ``scan_in[12]`` into the first flop of the ``ctl_clk`` chain. The core
+is 302.94 x 151.47 um at 62.8%, the placed area 29,472 um2, the drop estimate
+0.84% (VDD) and 0.90% (VSS), and the global route 225 tracks over on 210
+gcell edges, all with free tracks.
+
 Congestion and the early sign-off
 ---------------------------------
 
