@@ -127,13 +127,16 @@ west      ``s_axis_re_*``                                M4     beside the input
 east      ``m_axis_res_*``                               M4     beside the C/I buffers
 north     ``s_axil_*``, ``ctl_phase``                    M5     west half
 south     ``rst_n``, ``scan_en``, ``test_mode``          M5     west of the accumulators
-south     ``scan_in[15:0]``, ``scan_out[15:0]``          M5     anywhere along the edge
+south     ``scan_in[15:0]``, ``scan_out[15:0]``          M5     below the ends of their chain
 south     ``clk``                                        M5     2 um from the south-west corner
 ========  =============================================  =====  ==================================
 
 Where a macro stands against an edge, that stretch of the edge (with the
-halo) is closed to pins, because the macro's obstruction covers the pin
-layer.
+halo) is closed to the pins that ``place_pins`` places, because on the west
+and east edges the macro's obstruction covers M4. The scan pins are placed
+by hand, a pair for each chain spread evenly along the south edge at the
+floorplan, and moved below the two ends of their chain once it is stitched.
+Their M5 can pass over the accumulators.
 
 Clock tap sites
 ---------------
@@ -245,8 +248,9 @@ flops), and the ``clk`` flops take the other chains. Each group is cut into
 vertical strips of equal count. A chain runs up the west half of its strip
 and back down the east half, so both its ends are near the south edge. The
 strips are then given ``scan_in[k]`` and ``scan_out[k]`` in the order of the
-pins along the south edge. A second, incremental global placement follows,
-so the placer sees the chains' nets.
+pins along the south edge, and the pins move to the x of the chain's first
+and last flop (at least 1 um apart). A second, incremental global placement
+follows, so the placer sees the chains' nets.
 
 Chains within each clock differ by at most one flop. With one ``ctl_clk``
 chain, the ``clk`` chains are longer than an even split (1,005 against 971),

@@ -292,7 +292,7 @@ def check_chains(checker, design, settings):
         found = []
         for inst, pin in loads.get(net, []):
             master = design.components[inst][0]
-            if master.startswith(("BUF", "HB", "INV")) and pin == "A":
+            if master.startswith(("BUF", "HB", "INV", "CKINV")) and pin == "A":
                 more_nets, more_loads = reached(pins_of[inst].get("Y"))
                 nets += more_nets
                 found += more_loads

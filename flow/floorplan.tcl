@@ -263,9 +263,19 @@ foreach name {west engines_north engines_south east} {
 }
 close $out
 
-# Pins. The edges are closed where a macro stands against them, since its
-# obstruction covers the pin layer there.
+# Pins. The clock and the scan pins are placed by hand: a scan_in and
+# scan_out pair for each chain, evenly along the south edge, so that every
+# chain's strip has its pins below it. Their M5 passes over the macros.
 place_pin -pin_name $clock_port -layer $pin_layer_vertical -location [list $clock_x 0.1] -force_to_die_boundary
+set scan_pitch [expr {$core_width / $scan_chains}]
+for {set k 0} {$k < $scan_chains} {incr k} {
+  set x [expr {$x0 + ($k + 0.5) * $scan_pitch}]
+  place_pin -pin_name "scan_in\[$k\]" -layer $pin_layer_vertical -location [list [expr {$x - 1.0}] 0.1] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$k\]" -layer $pin_layer_vertical -location [list [expr {$x + 1.0}] 0.1] -force_to_die_boundary
+}
+
+# The other pins keep off the edges where a macro stands against them, since
+# on the west and east edges its obstruction covers the pin layer.
 set excludes {}
 foreach inst $placed_macros {
   set box [$inst getBBox]
@@ -291,7 +301,6 @@ set_io_pin_constraint -pin_names [get_ports s_axis_re_*] -region left:*
 set_io_pin_constraint -pin_names [get_ports m_axis_res_*] -region right:*
 set_io_pin_constraint -pin_names [get_ports {s_axil_* ctl_phase}] -region top:0-$half
 set_io_pin_constraint -pin_names [get_ports {rst_n scan_en test_mode}] -region bottom:0-$west_block_x
-set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] -region bottom:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance 1.0 {*}$excludes
 

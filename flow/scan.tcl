@@ -95,6 +95,27 @@ proc port_net {block name} {
   return $net
 }
 
+# The floorplan spreads the scan pins evenly. Once the chains are known, each
+# pin moves below its chain's end, at least 1 um from the pins placed before.
+proc move_scan_pin {name x} {
+  set x [expr {min(max($x, 1.0), [um_of [[[ord::get_db_block] getDieArea] xMax]] - 1.0)}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach used $::scan_pin_xs {
+      if {abs($x - $used) < 1.0} {
+        set x [expr {$used + 1.0}]
+        set moved 1
+      }
+    }
+  }
+  lappend ::scan_pin_xs $x
+  place_pin -pin_name $name -layer $::pin_layer_vertical -location [list $x 0.1] -force_to_die_boundary
+}
+proc um_of {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 proc scan_stitch {order_file} {
   set block [ord::get_db_block]
   set chain_count $::scan_chains
@@ -143,6 +164,7 @@ proc scan_stitch {order_file} {
   set pins [lsort -integer -index 0 $pins]
 
   set scan_enable [port_net $block scan_en]
+  set ::scan_pin_xs {}
   set dbu [$block getDbUnitsPerMicron]
   set out [open $order_file w]
   puts $out "# chain index instance clock x_um y_um inverted, instances as in the netlist, unescaped"
@@ -181,6 +203,8 @@ proc scan_stitch {order_file} {
       }
     }
     $bterm connect $previous
+    move_scan_pin "scan_in\[$k\]" [um_of [lindex $members 0 0]]
+    move_scan_pin "scan_out\[$k\]" [um_of [lindex $members end 0]]
     puts "scan chain $k: $clock, [llength $members] flops"
   }
   close $out
