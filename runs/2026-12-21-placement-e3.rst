@@ -95,6 +95,29 @@ is 302.94 x 151.47 um at 62.8%, the placed area 29,472 um2, the drop estimate
 0.84% (VDD) and 0.90% (VSS), and the global route 225 tracks over on 210
 gcell edges, all with free tracks.
 
+Scan pins
+---------
+
+``place_pins`` had put the scan pins where the south edge was free at the
+floorplan, when no chain existed yet: ten ``scan_in`` pins at x = 1 um, six at
+x = 305 um and every ``scan_out`` between 182 and 187 um. Chains are mapped
+to pins in x order, so some ran 300 um from their pins to their strip. The
+floorplan now spreads one pair for each chain evenly along the edge, and the
+stitching moves each pin below its chain's first or last flop:
+
+=========================  ===================  ===================
+pin to chain end           before               after
+=========================  ===================  ===================
+largest distance in x      about 300 um         0.3 um
+``clk`` WNS / TNS          -413.9 / -226,382    -339.1 / -131,879
+``ctl_clk`` WNS            +98.5                +297.8
+=========================  ===================  ===================
+
+The timing moved because the placement changed with the pins, not because of
+the chains' own wires, which are not timed in ``func``. The ``ctl_clk``
+slack went up because its worst path had been the one from ``scan_in[12]``
+into the first flop of its chain.
+
 Congestion and the early sign-off
 ---------------------------------
 

@@ -5,3 +5,4 @@ synth-e3,2026-12-21,4eeade1,3,synthesis,89997,16,,,,,27569,2026-12-21-first-synt
 place-e6-trial,2026-12-21,3ca781a,6,placement,129329,-191.3,-21633,,203,,37427,2026-12-21-placement-trial.rst
 place-e3,2026-12-21,3d50bd5,3,placement,89997,-247.1,-89717,,180,,29559,2026-12-21-placement-e3.rst
 place-e3-reset,2026-12-21,114fe65,3,placement,87741,-413.9,-226382,,225,,29472,2026-12-21-placement-e3.rst
+place-e3-scan-pins,2026-12-21,9a8edf8,3,placement,87741,-339.1,-131879,,181,,29440,2026-12-21-placement-e3.rst
