@@ -217,11 +217,11 @@ meshes as one even sheet.
 ``place.tcl`` ends with the router's own drop analysis, fed at the bumps
 (40 um pitch, every other bump a rail, 16 um across). On the three-engine
 placement, at 99 mW (the timer's default activity and the SRAMs' Liberty
-power), it gave a worst drop of 5.3 mV (0.84%) on VDD and 5.6 mV (0.90%) on
-VSS. Its M8 and
-M9 resistances are the extraction rules' (``set_layer_rc``), not sign-off's,
-so this is a check of the grid's connections and of the lower layers more
-than of the mesh. The drop that counts is sign-off's ``ir`` check on the
+power), it gave a worst drop of 5.3 to 6.7 mV (0.84% to 1.07%) on VDD and
+5.6 to 5.8 mV (0.90% to 0.93%) on VSS over the last runs, as the cells
+moved. Its M8 and M9 resistances are the extraction rules'
+(``set_layer_rc``), not sign-off's, so this is a check of the grid's
+connections and of the lower layers more than of the mesh. The drop that counts is sign-off's ``ir`` check on the
 routed layout, with the feed points above.
 
 Scan
