@@ -118,6 +118,29 @@ the chains' own wires, which are not timed in ``func``. The ``ctl_clk``
 slack went up because its worst path had been the one from ``scan_in[12]``
 into the first flop of its chain.
 
+Where the units settled
+-----------------------
+
+The placer keeps the pilot regenerator by its ring in the north-west, but
+puts the correlator in the middle of the die (x = 125 to 200 um), the input
+unit north of it, and the accumulator's logic in the south-east beside the
+ranker (median x = 263 um), 100 um and more from its SRAM row in the west
+half. The wires between the units and their SRAMs still leave slack at every
+macro pin (placement parasitics, ideal clocks):
+
+==========================================  ======  ================
+pins                                        count   worst slack, ps
+==========================================  ======  ================
+accumulator SRAM write data                 768     +216.5
+accumulator SRAM read data                  768     +400.5
+input buffer write and read data            256     +438.5
+pilot ring read data                        256     +416.6
+engine matrix buffer write data             192     +108.1
+==========================================  ======  ================
+
+So the failing paths are the correlator's own logic, not the distances that
+the plan's floorplan sets, and the floorplan stays as planned.
+
 Congestion and the early sign-off
 ---------------------------------
 
