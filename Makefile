@@ -56,6 +56,8 @@ include tools/tools.mk
 -include tb/bench.mk
 -include $(wildcard tests/unit/*/unit.mk)
 -include flow/flow.mk
+-include flow/route.mk
+-include signoff/checks.mk
 
 .PHONY: all synth equiv signoff-bench signoff-early lock clean-synth
 
