@@ -23,6 +23,10 @@ $(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan.tcl 
 	set -o pipefail; $(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/2_place.log
 	test -f $@
 
+# each stage writes its DEF beside its database
+$(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.odb ;
+$(PNR_DIR)/2_place.def: $(PNR_DIR)/2_place.odb ;
+
 # the picture is drawn from the DEF by OpenROAD's own viewer
 LAYOUT_DEF ?= $(PNR_DIR)/2_place.def
 layout-picture: $(LAYOUT_DEF)
