@@ -1,9 +1,10 @@
 // RE input: frames the stream into windows and tiles, writes each tile into a
-// slot of the input buffer and keeps the four-entry window queue. Every
-// accepted tuser beat that starts a window copies the committed settings into
-// the next queue entry, and every tile gets a descriptor with its entry, index
-// and first and last flags. The correlator reads the buffer through the read
-// port and frees slots and queue entries in order.
+// slot of the input buffer and keeps the four-entry window queue. A beat is
+// first taken into an input register, and the framing, counting and buffer
+// write work from that register a cycle later. tready looks one beat ahead so
+// that it still falls exactly when the buffer or the window queue is full.
+// The correlator reads the buffer through the read port and frees slots and
+// queue entries in order.
 module tni_re_in
   import tni_pkg::*;
 (
@@ -52,6 +53,8 @@ module tni_re_in
   logic [2:0] queue_count_q;
   logic [1:0] queue_write_q;
 
+  window_settings_t queue_q [QUEUE_DEPTH];
+
   // beat classification
   logic accept;
   logic start_window;
@@ -66,15 +69,35 @@ module tni_re_in
   logic tile_end;
   logic window_end;
 
+  // input register
+  logic port_accept;
+  logic in_valid_q;
+  logic in_user_q;
+  logic in_last_q;
+  logic [63:0] in_data_q;
+
   assign s_axis_re_tready = tready_q && !rst;
-  assign accept = s_axis_re_tvalid && s_axis_re_tready;
-  assign start_window = accept && !active_q && s_axis_re_tuser;
-  assign drop = accept && !active_q && !s_axis_re_tuser;
-  assign store = accept && (active_q || s_axis_re_tuser);
+  assign port_accept = s_axis_re_tvalid && tready_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= port_accept;
+    end
+    in_user_q <= s_axis_re_tuser;
+    in_last_q <= s_axis_re_tlast;
+    in_data_q <= s_axis_re_tdata;
+  end
+
+  assign accept = in_valid_q;
+  assign start_window = accept && !active_q && in_user_q;
+  assign drop = accept && !active_q && !in_user_q;
+  assign store = accept && (active_q || in_user_q);
 
   assign beat_index = active_q ? beat_q : 5'd0;
   assign tile_index = active_q ? tile_q : 8'd0;
-  assign last_tile = active_q ? last_tile_q : 8'(committed.window_tiles - 9'd1);
+  assign last_tile = active_q ? last_tile_q : 8'(queue_q[queue_write_q].window_tiles - 9'd1);
   assign entry = active_q ? entry_q : queue_write_q;
   assign slot = beat_index == 5'd0 ? started_q[3:0] : slot_q;
 
@@ -90,8 +113,8 @@ module tni_re_in
   logic framing_event_q;
 
   assign missing_tuser = drop && !seeking_q;
-  assign early_tuser = accept && active_q && s_axis_re_tuser;
-  assign tlast_mismatch = store && (s_axis_re_tlast != (beat_index == LAST_BEAT));
+  assign early_tuser = accept && active_q && in_user_q;
+  assign tlast_mismatch = store && (in_last_q != (beat_index == LAST_BEAT));
 
   // Held for two cycles so that the next ctl_clk edge sees it.
   always_ff @(posedge clk) begin
@@ -111,7 +134,10 @@ module tni_re_in
   logic [2:0] queue_count_next;
   logic buffer_full_next;
   logic queue_full_next;
-  logic next_starts_tile;
+  logic [7:0] tile_next;
+  logic [7:0] last_tile_next;
+  logic ready_if_idle;
+  logic ready_if_stored;
 
   assign active_next = start_window || (active_q && !window_end);
   assign beat_next = store ? beat_index + 5'd1 : beat_q;
@@ -119,7 +145,16 @@ module tni_re_in
   assign queue_count_next = queue_count_q + 3'(start_window) - 3'(queue_release);
   assign buffer_full_next = occupancy_next == 5'(BUFFER_TILES);
   assign queue_full_next = queue_count_next == 3'(QUEUE_DEPTH);
-  assign next_starts_tile = !active_next || beat_next == 5'd0;
+  assign tile_next = tile_end ? tile_index + 8'd1 : (start_window ? 8'd0 : tile_q);
+  assign last_tile_next = start_window ? last_tile : last_tile_q;
+
+  // tready after the beat now at the port. The state above already holds the
+  // beat in the input register, so only the port beat itself is added, and
+  // tvalid and tuser select between results prepared from registers.
+  assign ready_if_idle = !((!active_next || beat_next == 5'd0) && buffer_full_next)
+                         && !(!active_next && queue_full_next);
+  assign ready_if_stored = !(beat_next == LAST_BEAT && buffer_full_next)
+                           && !(beat_next == LAST_BEAT && tile_next == last_tile_next && queue_full_next);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -132,7 +167,13 @@ module tni_re_in
       queue_write_q <= 2'd0;
       started_q <= 6'd0;
     end else begin
-      tready_q <= !(next_starts_tile && buffer_full_next) && !(!active_next && queue_full_next);
+      if (port_accept && active_next) begin
+        tready_q <= ready_if_stored;
+      end else if (port_accept && s_axis_re_tuser) begin
+        tready_q <= 1'b1;
+      end else begin
+        tready_q <= ready_if_idle;
+      end
       active_q <= active_next;
       if (start_window) begin
         seeking_q <= 1'b0;
@@ -168,11 +209,13 @@ module tni_re_in
   end
 
   // window queue
-  window_settings_t queue_q [QUEUE_DEPTH];
-
+  //
+  // The next free entry follows the committed set until a window claims it.
+  // Its start beat then sits in the input register, so the entry holds the set
+  // that was committed when the beat was taken at the port.
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_queue
     always_ff @(posedge clk) begin
-      if (start_window && queue_write_q == 2'(index)) begin
+      if (queue_write_q == 2'(index) && queue_count_q != 3'(QUEUE_DEPTH) && !start_window) begin
         queue_q[index] <= committed;
       end
     end
@@ -223,7 +266,7 @@ module tni_re_in
     if (store) begin
       write_pair_q <= slot[0];
       write_addr_q <= {slot[3:1], beat_index};
-      write_data_q <= s_axis_re_tdata;
+      write_data_q <= in_data_q;
     end
   end
 

@@ -171,6 +171,17 @@ module tb_re_in;
   bit started_now;
   int framing_errors = 0;
 
+  // The RE input works a cycle behind the port, so its outputs other than
+  // tready are checked against the reference of one edge earlier.
+  int seen_started;
+  int seen_complete;
+  bit seen_framing;
+  bit seen_store;
+  int seen_store_pair;
+  bit seen_window_start;
+  bit window_start_now;
+  bit started_before;
+
   // correlator model
   bit reader_enable = 1'b1;
   int release_delay = 4;
@@ -209,6 +220,14 @@ module tb_re_in;
     expected_framing = 1'b0;
     expected_tready = 1'b1;
     store_now = 1'b0;
+    seen_started = 0;
+    seen_complete = 0;
+    seen_framing = 1'b0;
+    seen_store = 1'b0;
+    seen_store_pair = 0;
+    seen_window_start = 1'b0;
+    window_start_now = 1'b0;
+    started_before = 1'b0;
     tiles_read = 0;
     first_accept_after_reset = -1;
     reading = 1'b0;
@@ -240,6 +259,7 @@ module tb_re_in;
         ref_entry = ref_windows % QUEUE_DEPTH;
         ref_windows++;
         ref_queue_count++;
+        window_start_now = 1'b1;
       end else begin
         if (!ref_seeking) begin
           error_now = 1'b1;
@@ -327,10 +347,13 @@ module tb_re_in;
 
       // outputs against the reference
       expect_true(tready === expected_tready, $sformatf("tready %b, expected %b", tready, expected_tready));
-      expect_true(framing_event === expected_framing, "framing_event");
-      expect_true(queue_full === (ref_queue_count == QUEUE_DEPTH), "queue_full");
-      expect_true(tiles_started === 6'(ref_started), "tiles_started");
-      expect_true(tiles_complete === 6'(ref_complete_before), "tiles_complete");
+      expect_true(framing_event === seen_framing, "framing_event");
+      expect_true(queue_full === (ref_queue_count - int'(seen_window_start) == QUEUE_DEPTH), "queue_full");
+      expect_true(tiles_started === 6'(seen_started), "tiles_started");
+      expect_true(tiles_complete === 6'(seen_complete), "tiles_complete");
+      seen_framing = expected_framing;
+      seen_started = ref_started;
+      seen_complete = ref_complete_before;
       if (!tready && ref_occupancy == BUFFER_TILES) begin
         buffer_full_cycles++;
       end
@@ -339,7 +362,9 @@ module tb_re_in;
       end
 
       // read port
-      grant_wanted = !(store_now && store_pair == int'(ib_rd_slot[0]));
+      grant_wanted = !(seen_store && seen_store_pair == int'(ib_rd_slot[0]));
+      seen_store = store_now;
+      seen_store_pair = store_pair;
       expect_true(ib_rd_grant === grant_wanted, "ib_rd_grant");
       if (check_pending) begin
         expect_true(ib_rd_data === check_data, $sformatf("read data of tile %0d", read_sequence));
@@ -375,7 +400,9 @@ module tb_re_in;
       error_before = error_now;
       error_now = 1'b0;
       store_now = 1'b0;
+      started_before = started_now;
       started_now = 1'b0;
+      window_start_now = 1'b0;
       if (tvalid && tready) begin
         if (first_accept_after_reset < 0) begin
           first_accept_after_reset = cycle - reset_end_cycle;
@@ -385,6 +412,7 @@ module tb_re_in;
       if (error_now) begin
         framing_errors++;
       end
+      seen_window_start = window_start_now;
       expected_framing = error_now || error_before;
       expected_tready = !((!ref_active || ref_beat == 0) && ref_occupancy == BUFFER_TILES)
                         && !(!ref_active && ref_queue_count == QUEUE_DEPTH);
@@ -398,10 +426,10 @@ module tb_re_in;
     end
   end
 
-  // the descriptor and queue entry of a tile are valid from its first beat
+  // the descriptor and queue entry of a tile are valid an edge after its first beat
   always @(posedge clk) begin
     #1;
-    if (!rst && started_now) begin
+    if (!rst && started_before) begin
       tile_t tile;
       tile = expected_tiles[expected_tiles.size() - 1];
       expect_true(same_desc(tile_desc[(ref_started - 1) % BUFFER_TILES], tile.desc), "descriptor at the first beat");
