@@ -69,12 +69,14 @@ module tni_res_out
   logic arrival_due;
   logic land;
   logic land_final;
+  logic final_due;
   logic start;
 
   assign out_free = ~out_valid | m_axis_res_tready;
   assign arrival_due = arrival_valid && arrival_beat == next_beat;
+  assign final_due = next_beat == final_beat;
   assign land = active && !soft_pending && arrival_due && out_free;
-  assign land_final = land && next_beat == final_beat;
+  assign land_final = land && final_due;
   assign start = !active && rpt_valid && !done && !soft_pending;
 
   // next request: the beat after the one in flight if that one will be due,
@@ -85,12 +87,16 @@ module tni_res_out
   logic [8:0] request_held;
   logic [8:0] due_next;
   logic [8:0] request_next;
+  logic more_landed;
+  logic more_held;
 
   assign due_landed = next_beat + 9'd1;
   assign request_landed = (request_valid && request_beat == due_landed) ? due_landed + 9'd1 : due_landed;
   assign request_held = (request_valid && request_beat == next_beat) ? next_beat + 9'd1 : next_beat;
   assign due_next = land ? due_landed : next_beat;
   assign request_next = land ? request_landed : request_held;
+  assign more_landed = request_landed <= final_beat && !final_due;
+  assign more_held = request_held <= final_beat;
 
   always_ff @(posedge clk) begin
     if (rst || (soft_pending && clean)) begin
@@ -114,7 +120,7 @@ module tni_res_out
           next_beat <= due_next;
         end
         request_beat <= request_next;
-        request_valid <= !soft_pending && !land_final && request_next <= final_beat;
+        request_valid <= !soft_pending && (land ? more_landed : more_held);
         if (land_final) begin
           active <= 1'b0;
         end
