@@ -138,6 +138,8 @@ module tni_pilot
   logic [30:0] x1_start_q;
   logic [7:0] position_q;
   logic [7:0] advance_left_q;
+  logic left_eight_q;
+  logic left_two_q;
 
   // pilot ring write stage
   logic write_valid_q;
@@ -155,7 +157,7 @@ module tni_pilot
 
   assign tile_waiting = tile_q != tiles_started;
   assign load_done = stage3_valid_q && stage3_cell_q == 4'(CELLS - 1);
-  assign copy_start = phase_q == ADVANCE && advance_left_q < 8'd2;
+  assign copy_start = phase_q == ADVANCE && !left_eight_q && !left_two_q;
   assign generate_step = phase_q == GENERATE && (!write_valid_q || write_fire);
 
   always_ff @(posedge clk) begin
@@ -320,38 +322,59 @@ module tni_pilot
     : stage3_value_q;
 
   // running index n mod COUNT for the two REs of a word
+  //
+  // The wraps select the next value of every cell's register, so both
+  // compares with COUNT - 1 are made a cycle early on the next index.
   logic wrap0;
   logic wrap1;
+  logic at_last_q;
+  logic one_to_last_q;
   logic [7:0] position1_value;
+  logic [7:0] position_next;
+  logic [7:0] position_next1;
 
-  assign wrap0 = phase_q == GENERATE && position_q == count_last_q;
-  assign position1_value = wrap0 ? 8'd0 : position_q + 8'd1;
-  assign wrap1 = phase_q == GENERATE && position1_value == count_last_q;
+  assign wrap0 = phase_q == GENERATE && at_last_q;
+  assign position1_value = at_last_q ? 8'd0 : position_q + 8'd1;
+  assign wrap1 = phase_q == GENERATE && one_to_last_q;
+  assign position_next = (copy_start || wrap1) ? 8'd0 : position1_value + 8'd1;
+  assign position_next1 = position_next == count_last_q ? 8'd0 : position_next + 8'd1;
 
   always_ff @(posedge clk) begin
-    if (copy_start) begin
-      position_q <= '0;
-    end else if (generate_step) begin
-      position_q <= wrap1 ? 8'd0 : position1_value + 8'd1;
+    if (copy_start || generate_step) begin
+      position_q <= position_next;
+      at_last_q <= position_next == count_last_q;
+      one_to_last_q <= position_next1 == count_last_q;
     end
   end
 
   // START advance: 8 elements a cycle, then 2; an odd START leaves a lag of one
+  //
+  // The step sizes are decided on the next count, for the same reason as the
+  // wraps above.
   logic advance_eight;
   logic advance_two;
+  logic [7:0] advance_left_next;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (phase_q == LOAD) begin
-      advance_left_q <= sss_q ? 8'd0 : start_q;
+      advance_left_next = sss_q ? 8'd0 : start_q;
     end else if (advance_eight) begin
-      advance_left_q <= advance_left_q - 8'd8;
+      advance_left_next = advance_left_q - 8'd8;
     end else if (advance_two) begin
-      advance_left_q <= advance_left_q - 8'd2;
+      advance_left_next = advance_left_q - 8'd2;
+    end else begin
+      advance_left_next = advance_left_q;
     end
   end
 
-  assign advance_eight = phase_q == ADVANCE && advance_left_q >= 8'd8;
-  assign advance_two = phase_q == ADVANCE && advance_left_q >= 8'd2 && advance_left_q < 8'd8;
+  always_ff @(posedge clk) begin
+    advance_left_q <= advance_left_next;
+    left_eight_q <= advance_left_next >= 8'd8;
+    left_two_q <= advance_left_next >= 8'd2 && advance_left_next < 8'd8;
+  end
+
+  assign advance_eight = phase_q == ADVANCE && left_eight_q;
+  assign advance_two = phase_q == ADVANCE && left_two_q;
 
   // The registers only ever step by two elements or reload the START state,
   // so a register may stand up to two elements behind the RE it serves. The
