@@ -56,6 +56,7 @@ module tni_accum
   logic closing;
   logic closed_valid;
   logic closed_set;
+  logic [5:0] read_select;
   logic [8:0] closed_tiles;
   logic [CELLS-1:0][47:0] closed_sums;
 
@@ -93,6 +94,7 @@ module tni_accum
       fresh <= 1'b1;
       closed_valid <= 1'b0;
       closed_set <= 1'b0;
+      read_select <= '0;
     end else begin
       if (win_done) begin
         closed_valid <= 1'b0;
@@ -129,6 +131,7 @@ module tni_accum
           if (closing) begin
             closed_valid <= 1'b1;
             closed_set <= fill_set;
+            read_select <= {6{fill_set}};
             fill_set <= ~fill_set;
             fresh <= 1'b1;
             state <= TAKE;
@@ -247,7 +250,16 @@ module tni_accum
     end
   end
 
-  assign acc_rd_data = closed_set ? read_word[1] : read_word[0];
+  // The read mux is 384 bits wide, so six copies of the set select drive a
+  // 64-bit slice each; one register alone needed 1.15 ns of buffered wire.
+  for (genvar slice = 0; slice < 6; slice++) begin : g_read_slice
+    logic [383:0] word_0;
+    logic [383:0] word_1;
+
+    assign word_0 = read_word[0];
+    assign word_1 = read_word[1];
+    assign acc_rd_data[64*slice +: 64] = read_select[slice] ? word_1[64*slice +: 64] : word_0[64*slice +: 64];
+  end
 
   // a window's first tile finds its sums cleared
   always_ff @(posedge clk) begin
