@@ -2,11 +2,17 @@
 # variables.
 
 # simulation: four-state, compiled and run at once
-SIMULATE ?= poppy sim --threads 4
+SIM_THREADS ?= 4
+SIMULATE ?= poppy sim --threads $(SIM_THREADS)
 SIM_SEED ?= 1
 # a run with the seed above, and a parameter of the top set from the command line
 SIMULATE_SEEDED = $(SIMULATE) --seed $(SIM_SEED)
 sim_parameter = -G $(1)=$(2)
+# the top, an include folder, and a netlist of kit cells run without their
+# specify blocks (no delays, no timing checks)
+sim_top = --top $(1)
+sim_include = -I $(1)
+SIM_NETLIST_OPTIONS := -nospecify
 
 # synthesis: $(call synthesize,OUT_DIR,ENGINES,RTL_FILES)
 SYNTH_THREADS ?= 8
