@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tni.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 # modes
 [[mode]]
@@ -15,6 +15,17 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# scan ports in functional mode: idle, but timed on clk like the RE stream
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
 
 # tester budgets in shift, 40% of the 10 ns period at every data port
 [[timing.port]]
