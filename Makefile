@@ -38,14 +38,13 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-# stage outputs; the flow's rule block may point EQUIV_NETLIST and
-# EARLY_INPUT at its own last netlist and placed DEF
+# stage outputs; the flow's rule block may point EQUIV_NETLIST at its own
+# last netlist
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tni.v
-FLOW_DIR := $(BUILD)/flow
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_DIR := $(BUILD)/equiv
-EARLY_INPUT ?= $(SYNTH_NETLIST)
+EARLY_INPUT ?= $(PNR_DIR)/2_place.def
 
 .DEFAULT_GOAL := all
 
