@@ -79,7 +79,7 @@ The first run rebuilt the layout
 
 In the first version, ``check-scan`` and ``check-xprop`` had the placed
 database and the synthesized netlist as prerequisites. The RTL in the
-shared tree was newer than both, so ``make own-checks`` started synthesis,
+working tree was newer than both, so ``make own-checks`` started synthesis,
 the floorplan and placement. The ``-o`` options given to skip them are not
 passed on to the sub-make that ``own-checks`` starts. The checks now take the
 build as it stands. The netlist for the scan check is written afresh from the
