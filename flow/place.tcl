@@ -14,6 +14,9 @@ global_placement -timing_driven -density $place_density
 scan_stitch $results/scan_chains.txt
 global_placement -timing_driven -density $place_density -incremental
 
+# port buffers
+buffer_ports
+
 # Electrical repair and legal placement, twice. The first round leaves the
 # accumulator's set select (a few hundred loads behind one of the placer's
 # buffers) at 2.4 ns of slew, and the second, on legal places, repairs it.
