@@ -323,72 +323,127 @@ module tni_corr
     end
   end
 
-  // correlations: conj(p) y is +-S or +-D in each component, with S = yI + yQ
-  // and D = yI - yQ shared by every cell
-  logic [1:0][16:0] sum_iq;
-  logic [1:0][16:0] difference_iq;
-
-  for (genvar h = 0; h < 2; h++) begin : g_re
-    logic signed [15:0] y_i;
-    logic signed [15:0] y_q;
-
-    assign y_i = beat_data_q[32 * h +: 16];
-    assign y_q = beat_data_q[32 * h + 16 +: 16];
-    assign sum_iq[h] = 17'(y_i) + 17'(y_q);
-    assign difference_iq[h] = 17'(y_i) - 17'(y_q);
-  end
+  // Correlations. conj(p) y is +-S or +-D in each component, with S = yI + yQ
+  // and D = yI - yQ. Each group of four cells reads the beat and its pilots
+  // into registers of its own, which the placer can put beside the cells, and
+  // the signed terms are registered before the accumulators.
+  localparam int GROUPS = 4;
+  localparam int GROUP_CELLS = CELLS / GROUPS;
 
   logic [CELLS-1:0][23:0] corr_re_q;
   logic [CELLS-1:0][23:0] corr_im_q;
   logic rotating;
   logic [3:0] rotate_count_q;
 
-  for (genvar c = 0; c < CELLS; c++) begin : g_cell
-    logic [1:0][16:0] re_term;
-    logic [1:0][16:0] im_term;
-    logic [1:0] re_negate;
-    logic [1:0] im_negate;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [63:0] beat_q;
+    logic [1:0][GROUP_CELLS-1:0][1:0] pilot_q;
 
-    for (genvar h = 0; h < 2; h++) begin : g_term
-      logic [1:0] p;
-      logic same;
-
-      assign p = pilot(beat_pilot_q, c, h);
-      assign same = p[0] == p[1];
-      assign re_negate[h] = p[0];
-      assign im_negate[h] = !p[1];
-      assign re_term[h] = (same ? sum_iq[h] : difference_iq[h]) ^ {17{re_negate[h]}};
-      assign im_term[h] = (same ? difference_iq[h] : sum_iq[h]) ^ {17{im_negate[h]}};
-    end
-
-    logic [18:0] re_beat;
-    logic [18:0] im_beat;
-
-    assign re_beat = {{2{re_term[0][16]}}, re_term[0]} + {{2{re_term[1][16]}}, re_term[1]}
-      + 19'(re_negate[0]) + 19'(re_negate[1]);
-    assign im_beat = {{2{im_term[0][16]}}, im_term[0]} + {{2{im_term[1][16]}}, im_term[1]}
-      + 19'(im_negate[0]) + 19'(im_negate[1]);
-
-    // the chain moves two cells a word; rotating brings every cell past the
-    // head once for the exponent and leaves the order as it was
-    logic [23:0] re_behind;
-    logic [23:0] im_behind;
-
-    if (c >= CELLS - 2) begin : g_tail
-      assign re_behind = rotating ? corr_re_q[c - (CELLS - 2)] : '0;
-      assign im_behind = rotating ? corr_im_q[c - (CELLS - 2)] : '0;
-    end else begin : g_inner
-      assign re_behind = corr_re_q[c + 2];
-      assign im_behind = corr_im_q[c + 2];
-    end
-
+    // An empty beat takes the pilot 1 - j, whose terms have no carry-in.
+    // With the pilot 1 + j every empty beat would add -1 + 1 in the split
+    // accumulators below and leave a carry pending when the sums shift out.
     always_ff @(posedge gated_clk) begin
-      if (cn_shift || rotating || flushing) begin
-        corr_re_q[c] <= re_behind;
-        corr_im_q[c] <= im_behind;
-      end else begin
-        corr_re_q[c] <= corr_re_q[c] + {{5{re_beat[18]}}, re_beat};
-        corr_im_q[c] <= corr_im_q[c] + {{5{im_beat[18]}}, im_beat};
+      beat_q <= granted_q ? ib_rd_data : '0;
+      for (int h = 0; h < 2; h++) begin
+        for (int n = 0; n < GROUP_CELLS; n++) begin
+          pilot_q[h][n] <= granted_q ? pilot(pg_rd_data, GROUP_CELLS * g + n, h) : 2'b10;
+        end
+      end
+    end
+
+    logic [1:0][16:0] sum_iq;
+    logic [1:0][16:0] difference_iq;
+
+    for (genvar h = 0; h < 2; h++) begin : g_re
+      logic signed [15:0] y_i;
+      logic signed [15:0] y_q;
+
+      assign y_i = beat_q[32 * h +: 16];
+      assign y_q = beat_q[32 * h + 16 +: 16];
+      assign sum_iq[h] = 17'(y_i) + 17'(y_q);
+      assign difference_iq[h] = 17'(y_i) - 17'(y_q);
+    end
+
+    for (genvar n = 0; n < GROUP_CELLS; n++) begin : g_cell
+      localparam int C = GROUP_CELLS * g + n;
+
+      // signed terms
+      logic [1:0][16:0] re_term_q;
+      logic [1:0][16:0] im_term_q;
+      logic [1:0] re_negate_q;
+      logic [1:0] im_negate_q;
+
+      for (genvar h = 0; h < 2; h++) begin : g_term
+        logic [1:0] p;
+        logic same;
+
+        assign p = pilot_q[h][n];
+        assign same = p[0] == p[1];
+
+        always_ff @(posedge gated_clk) begin
+          re_negate_q[h] <= p[0];
+          im_negate_q[h] <= !p[1];
+          re_term_q[h] <= (same ? sum_iq[h] : difference_iq[h]) ^ {17{p[0]}};
+          im_term_q[h] <= (same ? difference_iq[h] : sum_iq[h]) ^ {17{!p[1]}};
+        end
+      end
+
+      // Each accumulator adds in three bytes, and a byte's carry enters the
+      // next byte a cycle later, so that the synthesized ripple adders stay
+      // short. A sum is complete two cycles after its last terms.
+      logic [9:0] re_low;
+      logic [9:0] im_low;
+      logic [9:0] re_middle;
+      logic [9:0] im_middle;
+      logic [7:0] re_high;
+      logic [7:0] im_high;
+      logic [1:0] re_low_carry_q;
+      logic [1:0] im_low_carry_q;
+      logic [1:0] re_middle_carry_q;
+      logic [1:0] im_middle_carry_q;
+
+      assign re_low = 10'(corr_re_q[C][7:0]) + 10'(re_term_q[0][7:0]) + 10'(re_term_q[1][7:0])
+        + 10'(re_negate_q[0]) + 10'(re_negate_q[1]);
+      assign im_low = 10'(corr_im_q[C][7:0]) + 10'(im_term_q[0][7:0]) + 10'(im_term_q[1][7:0])
+        + 10'(im_negate_q[0]) + 10'(im_negate_q[1]);
+      assign re_middle = 10'(corr_re_q[C][15:8]) + 10'(re_term_q[0][15:8]) + 10'(re_term_q[1][15:8])
+        + 10'(re_low_carry_q);
+      assign im_middle = 10'(corr_im_q[C][15:8]) + 10'(im_term_q[0][15:8]) + 10'(im_term_q[1][15:8])
+        + 10'(im_low_carry_q);
+      assign re_high = corr_re_q[C][23:16] + {8{re_term_q[0][16]}} + {8{re_term_q[1][16]}}
+        + 8'(re_middle_carry_q);
+      assign im_high = corr_im_q[C][23:16] + {8{im_term_q[0][16]}} + {8{im_term_q[1][16]}}
+        + 8'(im_middle_carry_q);
+
+      // the chain moves two cells a word; rotating brings every cell past the
+      // head once for the exponent and leaves the order as it was
+      logic [23:0] re_behind;
+      logic [23:0] im_behind;
+
+      if (C >= CELLS - 2) begin : g_tail
+        assign re_behind = rotating ? corr_re_q[C - (CELLS - 2)] : '0;
+        assign im_behind = rotating ? corr_im_q[C - (CELLS - 2)] : '0;
+      end else begin : g_inner
+        assign re_behind = corr_re_q[C + 2];
+        assign im_behind = corr_im_q[C + 2];
+      end
+
+      always_ff @(posedge gated_clk) begin
+        if (cn_shift || rotating || flushing) begin
+          corr_re_q[C] <= re_behind;
+          corr_im_q[C] <= im_behind;
+          re_low_carry_q <= '0;
+          im_low_carry_q <= '0;
+          re_middle_carry_q <= '0;
+          im_middle_carry_q <= '0;
+        end else begin
+          corr_re_q[C] <= {re_high, re_middle[7:0], re_low[7:0]};
+          corr_im_q[C] <= {im_high, im_middle[7:0], im_low[7:0]};
+          re_low_carry_q <= re_low[9:8];
+          im_low_carry_q <= im_low[9:8];
+          re_middle_carry_q <= re_middle[9:8];
+          im_middle_carry_q <= im_middle[9:8];
+        end
       end
     end
   end
@@ -409,13 +464,21 @@ module tni_corr
     end
   end
 
+  // The rotation starts three cycles after the send, when the last beat's
+  // correlations are complete.
+  logic [2:0] rotate_wait_q;
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
+      rotate_wait_q <= '0;
       rotate_count_q <= '0;
-    end else if (start_send) begin
-      rotate_count_q <= 4'd8;
-    end else if (rotating) begin
-      rotate_count_q <= rotate_count_q - 4'd1;
+    end else begin
+      rotate_wait_q <= {rotate_wait_q[1:0], start_send};
+      if (rotate_wait_q[2]) begin
+        rotate_count_q <= 4'd8;
+      end else if (rotating) begin
+        rotate_count_q <= rotate_count_q - 4'd1;
+      end
     end
   end
 
@@ -438,34 +501,52 @@ module tni_corr
   end
 
   // total energy: each square is split in bytes, a = 256 h + l, so that the
-  // first stage has only 8-bit products
+  // first stage has only 8-bit products, and these are summed a cycle later
+  logic [3:0][15:0] high_square;
+  logic [3:0][16:0] cross_product;
+  logic [3:0][15:0] low_square;
+  logic [3:0][15:0] high_square_q;
+  logic [3:0][16:0] cross_product_q;
+  logic [3:0][15:0] low_square_q;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      logic signed [7:0] high_byte;
+      logic [7:0] low_byte;
+      logic signed [15:0] high_product;
+      logic signed [16:0] cross_signed;
+      high_byte = beat_data_q[16 * n + 8 +: 8];
+      low_byte = beat_data_q[16 * n +: 8];
+      high_product = high_byte * high_byte;
+      cross_signed = high_byte * $signed({1'b0, low_byte});
+      high_square[n] = high_product;
+      cross_product[n] = cross_signed;
+      low_square[n] = low_byte * low_byte;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    high_square_q <= high_square;
+    cross_product_q <= cross_product;
+    low_square_q <= low_square;
+  end
+
+  // sums of the four components
   logic [16:0] square_high;
   logic signed [18:0] square_cross;
   logic [17:0] square_low;
   logic [16:0] square_high_q;
   logic signed [18:0] square_cross_q;
   logic [17:0] square_low_q;
-  logic square_first_q;
-  logic square_last_q;
 
   always_comb begin
     square_high = '0;
     square_cross = '0;
     square_low = '0;
     for (int n = 0; n < 4; n++) begin
-      logic signed [7:0] high_byte;
-      logic [7:0] low_byte;
-      logic signed [15:0] high_square;
-      logic signed [16:0] cross_product;
-      logic [15:0] low_square;
-      high_byte = beat_data_q[16 * n + 8 +: 8];
-      low_byte = beat_data_q[16 * n +: 8];
-      high_square = high_byte * high_byte;
-      cross_product = high_byte * $signed({1'b0, low_byte});
-      low_square = low_byte * low_byte;
-      square_high = square_high + {1'b0, high_square};
-      square_cross = square_cross + 19'(cross_product);
-      square_low = square_low + 18'(low_square);
+      square_high = square_high + {1'b0, high_square_q[n]};
+      square_cross = square_cross + 19'($signed(cross_product_q[n]));
+      square_low = square_low + 18'(low_square_q[n]);
     end
   end
 
@@ -475,13 +556,22 @@ module tni_corr
     square_low_q <= square_low;
   end
 
+  logic product_first_q;
+  logic product_last_q;
+  logic square_first_q;
+  logic square_last_q;
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
+      product_first_q <= 1'b0;
+      product_last_q <= 1'b0;
       square_first_q <= 1'b0;
       square_last_q <= 1'b0;
     end else begin
-      square_first_q <= beat_first_q;
-      square_last_q <= beat_last_q;
+      product_first_q <= beat_first_q;
+      product_last_q <= beat_last_q;
+      square_first_q <= product_first_q;
+      square_last_q <= product_last_q;
     end
   end
 
