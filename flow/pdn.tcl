@@ -10,9 +10,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 1.08 -offset 0.54
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 4.32 -offset 2.16
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 8.64 -offset 4.32
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 4.32 -offset 2.16
 
 # M8 and M9 carry power alone. Wide straps need 1 um of spacing there.
 set mesh_width 1.6
