@@ -169,15 +169,16 @@ Power grid
 layer    use              width, um    pitch, um   joins
 =======  ===============  ===========  ==========  ===========================
 M1, M2   followpins       0.018        rows        each other, M5
-M5       straps           0.12         2.16        M6, and the SRAMs' M4 rails
+M5       straps           0.12         1.08        M6
 M6       straps           0.288        4.32        M7
-M7       straps           0.544        8.64        M8
+M7       straps           0.544        4.32        M8
 M8       mesh, power      1.6          6.4         M9
 M9       mesh, power      1.6          6.4         the micro-bumps
 =======  ===============  ===========  ==========  ===========================
 
 Each pitch holds one VDD and one VSS strap. Over the SRAMs, a macro grid puts
-M5 straps on their M4 supply rails and joins them to the core's M6. The via
+M5 straps (0.12 um at 2.16 um) on their M4 supply rails and joins them to the
+core's M6. The via
 arrays between M6 and M7 and between M7 and M8 are given a cut pitch of
 0.078 um, and those between M8 and M9 one of 0.114 um, because the default
 arrays break the kit's cut spacing there. M8 and M9 straps of 1.6 um need
@@ -210,19 +211,22 @@ per square for M9, as sign-off's extraction reads it, and the same for M8.
 Each rail has a quarter of each layer, so
 R = 1.6 ohm per square, and V = 6.9e-6 x 1.6 x 3,200 x 0.89 / 6.28 = 5.0 mV
 (0.8% of 0.63 V). The straps below M8 spread the current only over a few um
-and add well under a millivolt. That leaves most of the 3% budget
+and add little by this estimate. That leaves most of the 3% budget
 (18.9 mV) as margin for the error of this estimate, which treats the two
 meshes as one even sheet.
 
 ``place.tcl`` ends with the router's own drop analysis, fed at the bumps
-(40 um pitch, every other bump a rail, 16 um across). On the three-engine
-placement, at 99 mW (the timer's default activity and the SRAMs' Liberty
-power), it gave a worst drop of 5.3 to 6.7 mV (0.84% to 1.07%) on VDD and
-5.6 to 5.8 mV (0.90% to 0.93%) on VSS over the last runs, as the cells
-moved. Its M8 and M9 resistances are the extraction rules'
-(``set_layer_rc``), not sign-off's, so this is a check of the grid's
-connections and of the lower layers more than of the mesh. The drop that counts is sign-off's ``ir`` check on the
-routed layout, with the feed points above.
+(40 um pitch, every other bump a rail, 16 um across). Its M8 and M9
+resistances are the extraction rules' (``set_layer_rc``), not sign-off's, so
+it checks the grid's connections and the lower layers more than the mesh.
+It showed that the lower straps, not the mesh, set the drop: on one
+placement at 97 mW (the timer's default activity and the SRAMs' Liberty
+power) the worst drop was 1.48% with M5 at 2.16 um and M7 at 8.64 um, and
+0.80% with both at the pitches above, while a heavier mesh (1.8 um at
+5.6 um) gave 1.43%. M5 is the least used signal layer (10% at global route)
+and M7 the next (19%), so the grid takes its extra tracks there rather than
+on M6. The drop that counts is sign-off's ``ir`` check on the routed
+layout, with the feed points above.
 
 Scan
 ----
