@@ -210,10 +210,8 @@ with J the current density and A the patch area. Sign-off takes about 0.4 ohm
 per square for M9, as sign-off's extraction reads it, and the same for M8.
 Each rail has a quarter of each layer, so
 R = 1.6 ohm per square, and V = 6.9e-6 x 1.6 x 3,200 x 0.89 / 6.28 = 5.0 mV
-(0.8% of 0.63 V). The straps below M8 spread the current only over a few um
-and add little by this estimate. That leaves most of the 3% budget
-(18.9 mV) as margin for the error of this estimate, which treats the two
-meshes as one even sheet.
+(0.8% of 0.63 V), which leaves 13.9 mV of the 3% budget (18.9 mV) for the
+straps below M8, the vias and the rails.
 
 ``place.tcl`` ends with the router's own drop analysis, fed at the bumps
 (40 um pitch, every other bump a rail, 16 um across). Its M8 and M9
