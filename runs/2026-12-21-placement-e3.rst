@@ -141,6 +141,15 @@ engine matrix buffer write data             192     +108.1
 So the failing paths are the correlator's own logic, not the distances that
 the plan's floorplan sets, and the floorplan stays as planned.
 
+A later netlist (88,608 cells) failed at placement only on
+``s_axis_re_tuser`` into ``u_re_in.tready_q`` (-37.9 ps), with 400 ps of wire
+and buffers between the west edge and the input unit, which the correlator
+draws toward the middle. Holding the input unit's cells within 68 um of the
+west edge (an inclusive region) made it worse: -151.0 ps, on the
+correlator's ``queue_release_q`` into ``tready_q`` and on the input buffer's
+read data into the correlator (-122.3 ps). The region was not kept. The
+input's path wants a register at the port, which is the RTL's to add.
+
 Congestion and the early sign-off
 ---------------------------------
 
