@@ -10,7 +10,6 @@ set site_width 0.054
 # macros
 set macro_halo 2.0
 set pin_channel 8.0
-set macro_pin_layer M4
 set macro_x_step 0.432
 set macro_y_step 2.16
 set macro_track_y 0.048

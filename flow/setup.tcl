@@ -18,7 +18,7 @@ foreach master $macro_masters {
   read_lef $platform/lef/$master.lef
 }
 
-# slow corner timing; the SRAMs have a typical view only
+# slow corner timing (the SRAMs have a typical view only)
 set nldm $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
