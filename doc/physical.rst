@@ -48,14 +48,14 @@ height, rounded up to whole sites of 0.054 um. The die adds a margin of
 2.16 um on each side (eight rows, and a whole number of M4 and M5 tracks),
 which leaves room for the pins' wires. The taps are not counted.
 
-Synthesis sets ``ENGINES`` to 3 (87,741 cells), which gives:
+Synthesis sets ``ENGINES`` to 3. The netlist of 88,608 cells gives:
 
 ==========================  ====================
-standard cells              11,966 um2
-scan allowance (15,536)     1,133 um2
+standard cells              12,439 um2
+scan allowance (17,444)     1,272 um2
 macros (22)                 15,730 um2
-core                        302.94 x 151.47 um
-die                         307.26 x 155.79 um
+core                        306.18 x 153.09 um
+die                         310.50 x 157.41 um
 utilization                 62.8%
 ==========================  ====================
 
@@ -92,7 +92,7 @@ and the second R0, so their pin edges face each other across one channel of
 accumulator row is ``ACC0 | 8 | ACC1 4 ACC2 | 8 | ACC3 4 ACC4 | 8 | ACC5``,
 which is 6 x 16.72 + 3 x 8 + 2 x 4 = 132.3 um long. It starts 8 um east of
 the input buffer's second column (which ends 32.7 um into the core), so it
-reaches about 15 um past the middle of a 303 um core. The engines' pairs
+reaches about 13 um past the middle of a 306 um core. The engines' pairs
 share the span between the end of the accumulator row (plus 8 um) and a
 margin of 16 um before the C/I buffers. The first half of the engines,
 rounded up, stand along the north edge and the rest along the south edge,
@@ -198,7 +198,7 @@ The grid is sized for 200 mW. The SRAMs take 80 mW with six engines by the
 specification's estimate (65 mW with three). The logic took 47 mW at
 placement (SS, the timer's default activity, no clock tree), and we allow the
 rest for the clock tree and a busier workload. At 0.63 V that is 0.32 A a
-rail, or 6.9 uA/um2 over the 45,886 um2 core.
+rail, or 6.8 uA/um2 over the 46,873 um2 core.
 
 Each bump feeds a patch of about 3,200 um2. For a sheet of resistance R fed
 at the middle of a round patch of radius r = 32 um from a pad of radius
@@ -209,8 +209,8 @@ a = 8 um, the drop to the patch's edge is about
 with J the current density and A the patch area. Sign-off takes about 0.4 ohm
 per square for M9, as sign-off's extraction reads it, and the same for M8.
 Each rail has a quarter of each layer, so
-R = 1.6 ohm per square, and V = 6.9e-6 x 1.6 x 3,200 x 0.89 / 6.28 = 5.0 mV
-(0.8% of 0.63 V), which leaves 13.9 mV of the 3% budget (18.9 mV) for the
+R = 1.6 ohm per square, and V = 6.8e-6 x 1.6 x 3,200 x 0.89 / 6.28 = 4.9 mV
+(0.8% of 0.63 V), which leaves 14.0 mV of the 3% budget (18.9 mV) for the
 straps below M8, the vias and the rails.
 
 ``place.tcl`` ends with the router's own drop analysis, fed at the bumps
@@ -245,7 +245,7 @@ flop                  scan twin          note
 After the first global placement, ``scan_stitch`` orders the scan flops by
 place and joins them, SI from the previous flop's QN, SE from ``scan_en``.
 The ``ctl_clk`` flops (``all_registers -clock ctl_clk``) get chains of their
-own, as many as their share of the flops rounded (one, with 474 of 15,536
+own, as many as their share of the flops rounded (one, with 474 of 17,444
 flops), and the ``clk`` flops take the other chains. Each group is cut into
 vertical strips of equal count. A chain runs up the west half of its strip
 and back down the east half, so both its ends are near the south edge. The
@@ -255,7 +255,7 @@ and last flop (at least 1 um apart). A second, incremental global placement
 follows, so the placer sees the chains' nets.
 
 Chains within each clock differ by at most one flop. With one ``ctl_clk``
-chain, the ``clk`` chains are longer than an even split (1,005 against 971),
+chain, the ``clk`` chains are longer than an even split (1,132 against 1,091),
 and the longest chain sets the shift length.
 
 ASAP7's scan flops have QN only, so every flop inverts the chain.
