@@ -128,7 +128,7 @@ east      ``m_axis_res_*``                               M4     beside the C/I b
 north     ``s_axil_*``, ``ctl_phase``                    M5     west half
 south     ``rst_n``, ``scan_en``, ``test_mode``          M5     west of the accumulators
 south     ``scan_in[15:0]``, ``scan_out[15:0]``          M5     below the ends of their chain
-south     ``clk``                                        M5     2 um from the south-west corner
+south     ``clk``                                        M5     4 um from the south-west corner
 ========  =============================================  =====  ==================================
 
 Where a macro stands against an edge, that stretch of the edge (with the
@@ -178,10 +178,9 @@ M9       mesh, power      1.6          6.4         the micro-bumps
 
 Each pitch holds one VDD and one VSS strap. Over the SRAMs, a macro grid puts
 M5 straps (0.12 um at 2.16 um) on their M4 supply rails and joins them to the
-core's M6. The via
-arrays between M6 and M7 and between M7 and M8 are given a cut pitch of
-0.078 um, and those between M8 and M9 one of 0.114 um, because the default
-arrays break the kit's cut spacing there. M8 and M9 straps of 1.6 um need
+core's M6. The via arrays between M6 and M7 and between M7 and M8 are given
+a cut pitch of 0.078 um, and those between M8 and M9 one of 0.114 um,
+because the default arrays break the kit's cut spacing there. M8 and M9 straps of 1.6 um need
 1 um of spacing by the technology's table, which sets the 6.4 um pitch at
 half coverage of each layer.
 
@@ -206,10 +205,9 @@ a = 8 um, the drop to the patch's edge is about
 
     V = J R A (ln(r / a) - 1/2) / (2 pi)
 
-with J the current density and A the patch area. Sign-off takes about 0.4 ohm
-per square for M9, as sign-off's extraction reads it, and the same for M8.
-Each rail has a quarter of each layer, so
-R = 1.6 ohm per square, and V = 6.8e-6 x 1.6 x 3,200 x 0.89 / 6.28 = 4.9 mV
+with J the current density and A the patch area. We take 0.4 ohm per square
+for M9, as sign-off's extraction reads it, and the same for M8. Each rail has
+a quarter of each layer, so R = 1.6 ohm per square, and V = 6.8e-6 x 1.6 x 3,200 x 0.89 / 6.28 = 4.9 mV
 (0.8% of 0.63 V), which leaves 14.0 mV of the 3% budget (18.9 mV) for the
 straps below M8, the vias and the rails.
 
@@ -273,8 +271,8 @@ unless:
 
 * the floorplan's cells and macros fill 63% +- 2 points of the core, and the
   core is 2:1,
-* every macro of the netlist is placed in the core, on the grid and tracks, with their pin edges
-  at least a channel away from the core's edge,
+* every macro of the netlist is placed in the core, on the grid and tracks,
+  with its pin edge at least a channel away from the core's edge,
 * side-by-side macros stand at least two halos apart, and a channel apart
   where a pin edge faces the other macro,
 * no cell lies within a halo of a macro,
