@@ -51,7 +51,8 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
   status=$$?; grep -h 'Verdict' eqcheck.log; exit $$status; }
 
 DROP_SCAN_OUT = s{(module\s+tni\s*\()(.*?)(\);)}{$$1 . join(", ", grep { $$_ ne "scan_out" } split(/\s*,\s*/, $$2)) . $$3}se; \
-  s{\boutput(\s+\[[^\]]*\])?\s+scan_out;}{wire$$1 scan_out;}
+  s{\boutput(\s+\[[^\]]*\])?\s+scan_out;}{wire$$1 scan_out;}; \
+  s{^\s*assign\s+scan_out\b[^;]*;\n}{}mg
 
 space := $(subst ,, )
 comma := ,
