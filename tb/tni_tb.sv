@@ -161,7 +161,9 @@ module tni_tb;
     end
   end
 
-  wire stream_in_reset = !rst_n || edges_since_release < 3;
+  // A stream closes on the first edge after rst_n falls, and a transfer on
+  // that edge is still allowed.
+  wire stream_in_reset = (!rst_n && edges_in_reset >= 1) || edges_since_release < 3;
   wire register_in_reset = !register_reset_done;
 
   // protocol checkers
@@ -550,7 +552,7 @@ module tni_tb;
     logic taken;
     forever begin
       @(posedge clk);
-      taken = res_tvalid && res_tready && !stream_in_reset;
+      taken = res_tvalid && res_tready && rst_n && !stream_in_reset;
       if (taken) begin
         take_beat(res_tlast, res_tdata);
       end
@@ -1042,21 +1044,26 @@ module tni_tb;
   endtask
 
   // resets
+  // The ports close on the first edge after rst_n falls, so a pending RE
+  // beat stays until that edge and bus requests until the register file's
+  // reset has arrived.
   task automatic hard_reset_assert();
     player_stop = 1'b1;
-    axil_abandon = 1'b1;
     quiet_point();
     rst_n = 1'b0;
-    source_clear();
+    source_queue.delete();
+    source_gap = 0;
     sink_hard_reset();
     registers_reset();
     framing_reset();
     framing_expected = 1'b0;
-    awvalid = 1'b0;
-    wvalid = 1'b0;
-    arvalid = 1'b0;
+    quiet_point();
+    re_tvalid = 1'b0;
     wait_cycles(4);
+    axil_abandon = 1'b1;
+    wait_cycles(2);
     wait (!player_running);
+    source_clear();
     axil_abandon = 1'b0;
     player_stop = 1'b0;
   endtask
@@ -1188,7 +1195,8 @@ module tni_tb;
       fail($sformatf("windows1 gave %0d packets for %0d tiles, 48 needed", packets_received, tiles));
       return;
     end
-    interval = tile_interval(16, tiles - 1);
+    // from tile 24 on, the input buffer and both halves of every engine are full
+    interval = tile_interval(24, tiles - 1);
     $display("windows1: one-tile windows at %0d cycles a tile with %0d engines", interval, engines);
     if (interval * engines > RATE_GOAL) begin
       fail($sformatf("one-tile windows take %0d cycles a tile, above %0d / %0d", interval, RATE_GOAL, engines));
@@ -1496,6 +1504,7 @@ module tni_tb;
         fail($sformatf("read after the write returned %h, expected %h", value, written[register_index(ADDR_DELTA)]));
       end
     end
+    $display("registers: a read and a write of DELTA met on %0d of 6 tries", met);
     if (met == 0) begin
       fail("a read and a write of one register never met on one ctl_clk edge");
     end
@@ -1723,6 +1732,7 @@ module tni_tb;
         checked_meet++;
       end
     end
+    $display("registers: %0d clears landed on the edge that sets STATUS.FRAMING", checked_meet);
     if (checked_meet == 0) begin
       fail("no clear landed on the edge that sets STATUS.FRAMING");
     end
