@@ -38,11 +38,12 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-# stage outputs; the flow's rule block may point EQUIV_NETLIST at its own
-# last netlist
+# stage outputs; the flow's rule block may point EQUIV_NETLIST and
+# EARLY_INPUT at later stages
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tni.v
-EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_NETLIST_DIR := $(BUILD)/layout-netlist
+EQUIV_NETLIST ?= $(LAYOUT_NETLIST_DIR)/2_place.v
 EQUIV_DIR := $(BUILD)/equiv
 EARLY_INPUT ?= $(PNR_DIR)/2_place.def
 
@@ -58,7 +59,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include signoff/checks.mk
 
-.PHONY: all synth equiv signoff-bench signoff-early lock clean-synth
+.PHONY: all synth equiv bumps signoff-bench signoff-early lock clean-synth
 
 all: synth
 
@@ -76,6 +77,18 @@ clean-synth:
 # equivalence of the last netlist with the RTL
 equiv: $(EQUIV_NETLIST)
 	$(call equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(ENGINES))
+
+# netlist of a layout stage, written from its DEF
+$(LAYOUT_NETLIST_DIR)/%.v: $(PNR_DIR)/%.def
+	mkdir -p $(@D)
+	printf '%s\n' $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),"read_lef $(lef)") \
+	  "read_def $<" "write_verilog $@" > $@.tcl
+	$(PNR) $@.tcl > $@.log 2>&1
+
+# bump feed points of the drop analysis, from the floorplan's power grid;
+# the copy in signoff/ is committed so that the configuration reads alone
+bumps: $(PNR_DIR)/1_floorplan.odb
+	cp $(PNR_DIR)/power_sources.toml signoff/tni.bumps.toml
 
 # sign-off groups used while working; a whole run is 'make signoff'
 lock:
