@@ -17,13 +17,27 @@ reference's findings also list x values, from reads that can pass the end of
 so the job takes ``golden_x: dont_care``, as the reference's notes ask for such
 findings.
 
-=====================  ==========================  ====================
-job                    verdict                     time
-=====================  ==========================  ====================
-no reset, x free       inconclusive (exit 2)       15 min 3 s
-reset 8 cycles, x any  equivalent (exit 0)         54 s
-the same, from make    equivalent (exit 0)         46 s
-=====================  ==========================  ====================
+=======================  ==========================  ====================
+job                      verdict                     time
+=======================  ==========================  ====================
+no reset, x free         inconclusive (exit 2)       15 min 3 s
+reset 8 cycles, x any    equivalent (exit 0)         54 s
+the same, from make      equivalent (exit 0)         46 s
+placed netlist, as was   refused (exit 3)            3 s
+placed netlist, fixed    equivalent (exit 0)         7 min 54 s
+=======================  ==========================  ====================
+
+The placed netlist (scan flops swapped and the 16 chains stitched, written
+from the placed DEF) was refused at first::
+
+  Verdict: REJECTED (exit 3): candidate-multi-driver in/net.v:34: scan_out[0]
+  has two sources: ... instance _3962_ (BUFx8_ASAP7_75t_R); ... the assign
+
+The stitching hangs each chain's last flop on the ``scan_out`` port by an
+``assign``, while the tie and port buffer that drove the port before are still
+in the layout, on a net of the same name. With the port taken off the copy,
+the ``assign`` lines are only a second driver, so the copy now drops them. The
+old tie and buffers are left for the floorplan scripts to remove.
 
 The pass covers 22 SRAM instances at their pins. It leaves out glitches on
 clocks and resets (``control_rule`` off for the two clock domains), and what
