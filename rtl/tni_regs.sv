@@ -243,7 +243,9 @@ module tni_regs
     end
     case (read_word)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_STATUS: read_value = {22'd0, resetting, queue_full, 6'd0, aborted_q, framing_q};
+      // RESETTING holds while the abort event is on its way to ABORTED, so
+      // software never reads both clear at the end of a soft reset.
+      ADDR_STATUS: read_value = {22'd0, resetting | aborted_event, queue_full, 6'd0, aborted_q, framing_q};
       ADDR_CONFIG: read_value = 32'(ENGINES);
       ADDR_WINDOW_TILES: read_value = {23'd0, window_tiles_q};
       ADDR_DELTA: read_value = {17'd0, delta_q};
