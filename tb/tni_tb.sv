@@ -1195,8 +1195,10 @@ module tni_tb;
       fail($sformatf("windows1 gave %0d packets for %0d tiles, 48 needed", packets_received, tiles));
       return;
     end
-    // from tile 24 on, the input buffer and both halves of every engine are full
-    interval = tile_interval(24, tiles - 1);
+    // From tile 24 on every engine holds a tile in each half. One-tile
+    // windows enter in bursts of one tile an engine, so the span covers
+    // whole rounds of the engines.
+    interval = tile_interval(24, 24 + engines * ((tiles - 25) / engines));
     $display("windows1: one-tile windows at %0d cycles a tile with %0d engines", interval, engines);
     if (interval * engines > RATE_GOAL) begin
       fail($sformatf("one-tile windows take %0d cycles a tile, above %0d / %0d", interval, RATE_GOAL, engines));
