@@ -74,14 +74,16 @@ Result stream
 ~~~~~~~~~~~~~
 
 ``tvalid`` stays high and ``tdata`` and ``tlast`` stay unchanged until the beat
-is taken, soft reset included. ``tvalid`` falls at once on a hard reset.
+is taken, soft reset included. On a hard reset ``tvalid`` falls on the first
+``clk`` edge after ``rst_n`` falls.
 
 AXI4-Lite
 ~~~~~~~~~
 
-At most one write and one read are in progress. A write is accepted when both
-``awvalid`` and ``wvalid`` are high; ``awready`` and ``wready`` then rise
-together for one cycle, and ``bvalid`` follows. No further write is accepted
+At most one write and one read are in progress. A write is accepted on the
+first ``ctl_clk`` edge that sees both ``awvalid`` and ``wvalid`` high: the
+register changes on that edge, ``awready`` and ``wready`` then rise together
+for one cycle to complete the handshake, and ``bvalid`` follows. No further write is accepted
 until ``bvalid`` has been taken. Reads alike, with ``arready`` and then
 ``rvalid``. ``wstrb`` selects the bytes written. Addresses are byte addresses
 of 32-bit registers; bits [1:0] are ignored. An address with no register
@@ -123,7 +125,9 @@ commit uses them.
 
 ``STATUS.QUEUE_FULL`` reads 1 while all four window queue entries are in use.
 ``STATUS.RESETTING`` reads 1 from a ``SOFT_RESET`` write until the ``clk``
-domain, the output included, has left its soft reset.
+domain, the output included, has left its soft reset. A soft reset that sends
+an abort beat sets ``STATUS.ABORTED`` no later than ``RESETTING`` clears, so
+one read never shows both clear after such a reset.
 
 Where requests meet
 -------------------
