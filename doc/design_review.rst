@@ -50,7 +50,8 @@ First review
        through a soft reset behind its closed clock gate.
      - Divider enable and ``ctl_phase`` reset to 1; every clock gate's enable
        is ORed with its domain's reset.
-     - four-state reset simulation; bench soft reset run
+     - own check ``check-xprop`` (four-state, no control output unknown
+       after reset); bench run ``soft_reset``
    * - R5
      - medium-high
      - A soft reset dropped ``m_axis_res_tvalid`` mid-packet under
@@ -58,21 +59,24 @@ First review
        boundary.
      - The output finishes its pending beat, then closes the packet (see S1);
        the input drops beats until the next tuser.
-     - bench soft reset runs; ``framing`` (resume mid-tile)
+     - bench runs ``soft_reset``, ``soft_pending``; ``framing`` (stream
+       starting mid-tile)
    * - R6
      - medium
      - Registered handshakes kept transferring for the 2 to 3 cycles that the
        synchronous reset took to spread.
      - Asynchronous assertion, synchronous release; every handshake output is
        ANDed with not-in-reset from a register.
-     - bench hard and soft reset runs, access in the first cycle after each
+     - bench runs ``hard_reset`` and ``soft_reset``, each with an access in
+       the first cycle after the reset ends
    * - R7
      - medium
      - The correlator's record and the engine's own writes shared the
        buffer's one write port, stretching a tile to 1,063 cycles.
      - The engine owns the write port first; the record's last stage beside
        each engine holds its word (at most 107 correlator cycles a tile).
-     - workload run ``FIGURE tile_interval``; RTL assertion in the engine
+     - bench run ``workload`` (346 cycles a tile at 3 engines, 1,038 of
+       1,056); assertion in the engine's RTL
    * - R8
      - high
      - A bump fed at one point on a 50 um grid gave 2.7% drop from the SRAMs
@@ -91,26 +95,27 @@ First review
      - medium
      - ``s_axil_phase`` took 500 ps while its interface takes 800 ps.
      - Renamed ``ctl_phase``, a ``clk`` output with the 500 ps ``clk`` figure.
-     - sign-off constraint and slack checks on ``ctl_phase``
+     - early sign-off (sdc, constrained) on the placed layout; slack at
+       sign-off not run yet
    * - R11
      - medium to high
      - The cell ceiling of 176,000 lets synthesis pass at up to 264,000 cells,
        past the 110,000 that one level can run on this machine.
      - None: the ceiling stays. The first synthesis sets ``ENGINES`` so the
        count comes nearest 88,000 and stays under 110,000.
-     - first synthesis record in runs/
+     - run record "First full-size synthesis" (three engines, 89,997 cells)
    * - R12
      - medium
      - Setting ``ENGINES`` by cell count can move it off 6 with nothing
        flagging the slower tile interval.
      - None: the rate goal is per engine (``tile_interval x ENGINES <=
        1056``); the README states the engine count and interval.
-     - first synthesis record; workload figures
+     - run record "First full-size synthesis"; bench run ``workload``
    * - R13
      - low
      - The locked setup uncertainties were not exactly 3% of the periods.
      - Locked at 0.02856 and 0.05712 ns.
-     - sign-off constraint check
+     - early sign-off (sdc) on the placed layout
 
 Second review
 -------------
@@ -132,8 +137,7 @@ Second review
      - A pending beat is left as it is. If the packet is still open after it,
        an abort beat (all ones, ``tlast``) closes it; the output resets once
        that beat is taken.
-     - unit test of the output; bench soft reset runs under backpressure and
-       between beats
+     - unit test of the output; bench run ``soft_pending``
    * - S2
      - high
      - 32-bit wideband sums wrap after 8 tiles of a cell 24 dB below full
@@ -158,14 +162,15 @@ Second review
        1,904 ps.
      - The register file's reset is registered once more on ``ctl_clk``, so
        its first active edge is a whole ``ctl_clk`` cycle after the release.
-     - unit test of the register file; bench access right after reset
+     - unit test of the register file; bench run ``hard_reset``
    * - S5
      - medium
      - With one-tile windows, a queue entry held until the ranker finished
        limited four windows to 282 cycles a tile, against 176.
      - Entries are released once the correlator has sent the window's last
        record; the settings that later units need travel in the record.
-     - bench run ``windows1`` with a throughput check
+     - bench run ``windows1`` (350 cycles a tile at 3 engines, within
+       1,056 / 3)
    * - S6
      - medium
      - A silent tile (``E_tot = 0``, every ``E_k = 0``) met the saturation rule
