@@ -10,3 +10,4 @@ place-e3-timing-io,2026-12-21,e3721d6,3,placement,87911,-49.1,-372,,,,29548,2026
 place-e3-corr,2026-12-21,262c5be,3,placement,89209,-286.8,-2450,,,,30069,2026-12-21-placement-timing-corr.rst
 place-e3-int,2026-12-21,442bff1,3,placement,88608,-37.9,-39.7,,128,,30049,2026-12-21-placement-integrated.rst
 place-e3-grid,2026-12-21,1f472d5,3,placement,88608,-37.9,-39.7,,168,,30049,2026-12-21-power-grid.rst
+synth-e3-head,2026-12-21,ac33908,3,synthesis,88608,15,,,,,27850,
