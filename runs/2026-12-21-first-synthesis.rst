@@ -37,9 +37,8 @@ Choice of ENGINES
 Three engines give 89,997 cells, 2,000 from the planned 88,000, and four give
 101,404. Both are under the 110,000 that one sign-off run can take on this
 machine, so the range needs no extension below 3. We set ``ENGINES ?= 3`` in
-the Makefile. The RTL default in ``rtl/tni.sv`` is still 6, and the sign-off
-bench and RTL check use that default, so it has to follow before sign-off can
-compare the netlist with the RTL. With 3 engines the tile interval becomes
+the Makefile. The sign-off bench and RTL check use the default in
+``rtl/tni.sv``, which was 6 at this run and has since been set to 3 as well. With 3 engines the tile interval becomes
 about 1,050 / 3 = 350 cycles, as the size parameter intends.
 
 Timing at synthesis
