@@ -1,0 +1,253 @@
+# Clock tree of tni
+
+source [file join [file dirname [info script]] corners.tcl]
+
+# The SDC sets a variable of the same name, so the pattern is kept first.
+set divider_pattern $divider_gate
+open_stage 2_place
+source $results/clock_taps.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc dbu {um} {
+  return [expr {round($um * $::dbu)}]
+}
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Cells of the tree. SLVT is kept for the clock tree, where a few hundred
+# buffers take far less than the 25% of cells that SLVT may have.
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set branch_buffer BUFx16f_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set gate_cell ICGx4_ASAP7_75t_L
+unset_dont_use [concat $trunk_buffer $tree_buffers]
+
+# Place a cell at a point in a row, with the row's orientation.
+proc place_fixed {inst x y} {
+  set y_dbu [dbu $y]
+  set orient R0
+  foreach row [$::block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y_dbu} {
+      set orient [$row getOrient]
+      break
+    }
+  }
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] $y_dbu
+  $inst setPlacementStatus FIRM
+}
+
+# The reserved sites are hard blockages until their buffers stand in them.
+set site_blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  dict for {name site} $clock_taps {
+    lassign $site x y
+    if {[$box xMin] == [dbu $x] && [$box yMin] == [dbu $y]} {
+      lappend site_blockages $blockage
+    }
+  }
+}
+foreach blockage $site_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# clock gates, found by master
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+    if {[string match $divider_pattern [$inst getName]]} {
+      set divider $inst
+    }
+  }
+}
+puts "clock gates: [lmap g $clock_gates {$g getName}]"
+
+# SRAM clock pins come off the tree and are hung back on it once the tree
+# stands, because the tree builder gives macros a tree of their own. Each
+# pin's old driver (a gate or the clock port's net) is kept in a file for
+# that step.
+set sram_pins {}
+set two_port_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set driver [$net getFirstOutput]
+      set driver_name [expr {$driver eq "NULL" ? "-" : [[$driver getInst] getName]}]
+      lappend sram_pins [list [$inst getName] [[$iterm getMTerm] getName] $driver_name]
+      if {[string match fakeregfile* [[$inst getMaster] getName]] && $driver ne "NULL"} {
+        dict set two_port_gates [$driver getInst] 1
+      }
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins off the tree: [llength $sram_pins]"
+
+# root buffer and the divider gate beside it at the clock pin
+set clock_net [[$block findBTerm $clock_port] getNet]
+set trunk_net [odb::dbNet_create $block clk_trunk]
+$trunk_net setSigType CLOCK
+lassign [dict get $clock_taps root] root_x root_y
+set root [odb::dbInst_create $block [$db findMaster $trunk_buffer] clk_root]
+place_fixed $root $root_x $root_y
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $trunk_net
+[$divider findITerm CLK] disconnect
+[$divider findITerm CLK] connect $trunk_net
+place_fixed $divider $root_x [expr {$root_y + 2 * $row_height}]
+
+# Repeaters on the spine, east of the input buffer and halfway to the engines. Unbroken,
+# the trunk is over 400 um of wire and took 100 to 140 ps by itself.
+lassign [lindex [dict get $clock_trunk east] 1] spine_x spine_y
+lassign [dict get $clock_taps west] west_x
+lassign [dict get $clock_taps engines_north] engines_x
+set spine_y [expr {round(($spine_y - [um [lindex [[$block getCoreArea] ll] 1]]) / $row_height) * $row_height + [um [lindex [[$block getCoreArea] ll] 1]]}]
+set repeaters [list \
+  clk_spine [list [expr {($spine_x + $west_x) / 2.0}] $spine_y] \
+  clk_spine_east [list [expr {($west_x + $engines_x) / 2.0}] $spine_y]]
+set driver_net $trunk_net
+dict for {name location} $repeaters {
+  set repeater [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
+  lassign $location x y
+  $repeater setLocation [dbu $x] [dbu $y]
+  $repeater setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$repeater findITerm A] connect $driver_net
+  [$repeater findITerm Y] connect $net
+  dict set trunk_nets $name $net
+  lappend trunk_cells $repeater
+  set driver_net $net
+}
+set tap_drivers [dict create \
+  west [dict get $trunk_nets clk_spine] \
+  engines_north $driver_net engines_south $driver_net east $driver_net]
+
+# Tap buffers on the trunk. Each tap drives its clock gates directly and one
+# branch buffer for the free registers, so that a gated register is not a
+# whole tree deeper than a free one.
+set tap_nets {}
+set branch_nets {}
+foreach name {west engines_north engines_south east} {
+  lassign [dict get $clock_taps $name] x y
+  set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] clk_tap_$name]
+  place_fixed $buffer $x $y
+  set net [odb::dbNet_create $block clk_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [dict get $tap_drivers $name]
+  [$buffer findITerm Y] connect $net
+  dict set tap_nets $name $net
+
+  set branch [odb::dbInst_create $block [$db findMaster $branch_buffer] clk_branch_$name]
+  place_fixed $branch $x [expr {$y + $row_height}]
+  set branch_net [odb::dbNet_create $block clk_${name}_free]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $net
+  [$branch findITerm Y] connect $branch_net
+  dict set branch_nets $name $branch_net
+}
+
+# Each functional gate moves to the middle of its registers, so that its
+# tree is no deeper than it needs to be. The placer had left the correlator's
+# gate 80 um from its registers.
+foreach gate $clock_gates {
+  if {$gate eq $divider} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# Every sink left on the clock port goes to the nearest tap: a gate to the
+# tap itself, a register to the tap's branch. A gate in front of two-port
+# SRAMs (an engine's) takes the trunk ahead of its tap instead. The engine
+# buffers must lead the registers by 90 ps, and behind the tap buffer the
+# gate's own output came only 45 ps ahead of its registers.
+set moved {}
+set gates_by_tap {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $root} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  dict for {name site} $clock_taps {
+    if {$name eq "root"} {
+      continue
+    }
+    lassign $site tap_x tap_y
+    set distance [expr {abs([um $x] - $tap_x) + abs([um $y] - $tap_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  if {[dict exists $two_port_gates $inst]} {
+    $iterm connect [dict get $tap_drivers $best]
+    dict lappend gates_by_tap $best [$inst getName]
+  } elseif {$inst in $clock_gates} {
+    $iterm connect [dict get $tap_nets $best]
+    dict lappend gates_by_tap $best [$inst getName]
+  } else {
+    $iterm connect [dict get $branch_nets $best]
+    dict incr moved $best
+  }
+}
+puts "registers by tap: $moved"
+puts "gates by tap: $gates_by_tap"
+
+# stronger clock gates
+foreach gate $clock_gates {
+  $gate swapMaster [$db findMaster $gate_cell]
+}
+
+# repeaters to legal sites, then fixed
+detailed_placement
+foreach repeater $trunk_cells {
+  $repeater setPlacementStatus FIRM
+}
+
+# Trunk rule: double spacing on M6 and M7. Their width tables allow 0.032 um
+# and then 0.16 um, so double width is no legal width, and the router wrote
+# such wires at the least width as taper.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach net [concat $trunk_net [dict values $trunk_nets]] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# tree below the taps and behind every gate
+set clk_nets [lmap net [dict values $branch_nets] {$net getName}]
+foreach gate $clock_gates {
+  lappend clk_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+# The tool's own options, such as a bound on skew, come from the environment.
+set tool_args [expr {[info exists ::env(PNR_CTS_ARGS)] ? $::env(PNR_CTS_ARGS) : ""}]
+clock_tree_synthesis -clk_nets $clk_nets -buf_list $tree_buffers -root_buf $branch_buffer {*}$tool_args
+
+set out [open $results/3_cts_sram_clocks.txt w]
+foreach entry $sram_pins {
+  puts $out [join $entry " "]
+}
+close $out
+write_db $results/3_cts_tree.odb

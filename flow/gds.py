@@ -1,0 +1,65 @@
+# GDS of tni, merged from the final DEF and the cells' own layouts
+
+import re
+import sys
+
+import pya
+
+
+def def_masters(path):
+    masters = set()
+    inside = False
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                found = re.match(r"\s*-\s+\S+\s+(\S+)", line)
+                if found:
+                    masters.add(found.group(1))
+    return masters
+
+
+def main(def_path, out_path, tech_path, lef_paths, layout_paths, black_boxes):
+    # The technology file looks for the LEFs beside the DEF, so they are
+    # named here.
+    technology = pya.Technology()
+    technology.load(tech_path)
+    options = technology.load_layout_options
+    options.lefdef_config.lef_files = lef_paths
+    options.lefdef_config.read_lef_with_def = False
+    layout = pya.Layout()
+    layout.read(def_path, options)
+    top = layout.top_cell()
+
+    # Each cell's abstract from the LEF gives way to its layout.
+    merged = set()
+    for path in layout_paths:
+        library = pya.Layout()
+        library.read(path)
+        for source in library.each_cell():
+            target = layout.cell(source.name)
+            if target is None or target.cell_index() == top.cell_index():
+                continue
+            target.clear()
+            target.copy_tree(source)
+            merged.add(source.name)
+
+    # SRAMs without a layout stay as empty black boxes.
+    missing = []
+    for name in sorted(def_masters(def_path) - merged):
+        if re.fullmatch(black_boxes, name):
+            layout.cell(name).clear()
+        else:
+            missing.append(name)
+    if missing:
+        print("gds: no layout for " + " ".join(missing))
+        sys.exit(1)
+
+    layout.write(out_path)
+    print(f"gds: {out_path}, {len(merged)} cell layouts merged")
+
+
+main(globals()["def"], out, tech, lefs.split(), layouts.split(), black_boxes)

@@ -1,0 +1,69 @@
+# Clock tree, routing and final views of tni
+
+LAYOUT_SCRIPTS := flow/corners.tcl $(FLOW_SCRIPTS)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CLOCK_STAGE ?= 6_final
+
+# the last netlist of the flow is the one that equivalence proves
+EQUIV_NETLIST := $(LAYOUT_NETLIST_DIR)/5_droute.v
+
+.PHONY: cts route droute final clock-report route-picture
+
+cts: $(PNR_DIR)/3_cts.odb
+route: $(PNR_DIR)/4_route.odb
+droute: $(PNR_DIR)/5_droute.odb
+final: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.v
+
+# The tree is built in one session and balanced in the next, since the
+# building session times the trunk faster than any later one.
+$(PNR_DIR)/3_cts_tree.odb: $(PNR_DIR)/2_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS) $(PNR_SDC)
+	rm -f $@
+	set -o pipefail; $(PNR) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/3_cts_tree.log
+	test -f $@
+
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/3_cts_tree.odb flow/clock_balance.tcl $(LAYOUT_SCRIPTS)
+	rm -f $@
+	set -o pipefail; $(PNR) flow/clock_balance.tcl 2>&1 | tee $(PNR_DIR)/logs/3_cts.log
+	test -f $@
+
+$(PNR_DIR)/4_route.odb: $(PNR_DIR)/3_cts.odb flow/route.tcl $(LAYOUT_SCRIPTS)
+	rm -f $@
+	set -o pipefail; ROUTE_STEP=global $(PNR) flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/4_route.log
+	test -f $@
+
+# The detailed route is pinned to eight threads, so that its result does
+# not depend on the machine.
+$(PNR_DIR)/5_droute.odb: PNR_THREADS = 8
+$(PNR_DIR)/5_droute.odb: $(PNR_DIR)/4_route.odb flow/route.tcl $(LAYOUT_SCRIPTS)
+	rm -f $@
+	set -o pipefail; ROUTE_STEP=detailed $(PNR) flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_droute.log
+	test -f $@
+$(PNR_DIR)/5_droute.def: $(PNR_DIR)/5_droute.odb ;
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_droute.odb flow/finish.tcl $(LAYOUT_SCRIPTS)
+	rm -f $@
+	set -o pipefail; $(PNR) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/logs/6_final.log
+	test -f $@
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v: $(PNR_DIR)/6_final.odb ;
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds.py
+	rm -f $@
+	klayout -zz -rd def=$< -rd out=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd layouts="$(CELL_GDS)" \
+	  -rd black_boxes='fake.*' -r flow/gds.py 2>&1 | tee $(PNR_DIR)/logs/6_final_gds.log
+	test -f $@
+
+# Insertion and skew by domain and SRAM group, one corner a session, since
+# with both loaded the divided clock mixes their latencies. Every corner runs,
+# and any miss fails the whole.
+clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
+	@status=0; \
+	for corner in ss ff; do \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner $(PNR) flow/clock_report.tcl \
+	    > $(PNR_DIR)/logs/clock_$(CLOCK_STAGE)_$$corner.log 2>&1 || status=1; \
+	  grep -h -E '^clock|Error' $(PNR_DIR)/logs/clock_$(CLOCK_STAGE)_$$corner.log; \
+	done; \
+	exit $$status
+
+route-picture: $(PNR_DIR)/6_final.def
+	$(MAKE) --no-print-directory layout-picture LAYOUT_DEF=$<
