@@ -26,6 +26,10 @@ synthesize = gatesyn $(SYNTH_SCRIPT) top=tni engines=$(2) out=$(1) \
 PNR_THREADS ?= 4
 PNR ?= laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 
+# The router's tree builder spends skew on timing unless it is bounded, so
+# its own limit (ps) goes to clock_tree_synthesis through the environment.
+export PNR_CTS_ARGS ?= -max_skew 25
+
 # pictures and anything that needs OpenROAD itself
 OPENROAD ?= openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
 
