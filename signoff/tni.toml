@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tni.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
 
 # modes
 [[mode]]
