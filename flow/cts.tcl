@@ -156,6 +156,70 @@ foreach name {west engines_north engines_south east} {
   dict set branch_nets $name $branch_net
 }
 
+# nearest tap to a point in um
+proc nearest_tap {x y} {
+  set best ""
+  dict for {name site} $::clock_taps {
+    if {$name eq "root"} {
+      continue
+    }
+    lassign $site tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A gate whose registers lie in the regions of several taps gets a copy for
+# each region but the one that holds most of them. The copy shares the
+# enable and test enable. The tree builder balances a gate's registers
+# among themselves, so four of the accumulator's read select registers,
+# placed by its SRAMs 170 um from the other 374, held the whole branch 60 ps
+# behind every other one.
+foreach gate [lsearch -all -inline -not -exact $clock_gates $divider] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set groups {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend groups [nearest_tap [um $x] [um $y]] $iterm
+    }
+  }
+  set largest ""
+  dict for {tap members} $groups {
+    if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} {
+      set largest $tap
+    }
+  }
+  dict for {tap members} $groups {
+    if {$tap eq $largest} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$tap]
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net ne "NULL" && $pin ne "GCLK" && [$iterm getSigType] ni {POWER GROUND}} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set copy_net [odb::dbNet_create $block [$gate getName]_${tap}_gclk]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    lappend clock_gates $copy
+    puts "gate [$gate getName]: copy for [llength $members] registers at tap $tap"
+  }
+}
+
 # Each functional gate moves to the middle of its registers, so that its
 # tree is no deeper than it needs to be. The placer had left the correlator's
 # gate 80 um from its registers.
@@ -190,18 +254,7 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   lassign [$inst getLocation] x y
-  set best ""
-  dict for {name site} $clock_taps {
-    if {$name eq "root"} {
-      continue
-    }
-    lassign $site tap_x tap_y
-    set distance [expr {abs([um $x] - $tap_x) + abs([um $y] - $tap_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
+  set best [nearest_tap [um $x] [um $y]]
   $iterm disconnect
   if {[dict exists $two_port_gates $inst]} {
     $iterm connect [dict get $tap_drivers $best]
