@@ -65,5 +65,7 @@ clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 	done; \
 	exit $$status
 
+# The inner make takes the final DEF as it stands, so that it never starts
+# the earlier stages again on its own.
 route-picture: $(PNR_DIR)/6_final.def
-	$(MAKE) --no-print-directory layout-picture LAYOUT_DEF=$<
+	$(MAKE) --no-print-directory -o $< layout-picture LAYOUT_DEF=$<
