@@ -40,9 +40,13 @@ register file                 ``tni_regs``    none
 clocks and resets             ``tni_clk_rst`` none
 ============================  ==============  =====================================
 
-``ENGINES`` is the size parameter. Its default is 6 and the accepted range is
-3 to 7. The sustained tile interval is about 1,050 cycles divided by the
-engine count, and the rate goal is ``tile_interval x ENGINES <= 1056``.
+``ENGINES`` is the size parameter, accepted from 3 to 7. The sustained tile
+interval is about 1,050 cycles divided by the engine count, and the rate goal
+is ``tile_interval x ENGINES <= 1056``. The plan's 6 engines were estimated at
+88,000 cells, but the first full synthesis gave 129,000 at 6, 101,000 at 4
+and 90,000 at 3 (run record "First full-size synthesis"), so the block is
+built with 3, the count nearest 88,000. Its tile interval is about 350
+cycles.
 
 A *tile* is 32 input beats of two REs. A *window* is ``WINDOW_TILES``
 consecutive tiles (1 to 256) whose per-cell energies are summed for ranking.
@@ -628,6 +632,15 @@ Setup uncertainty is 3% of each period (28.56 ps for ``clk``, 57.12 ps for
 5% early and late derates, and the SRAMs, which have only a typical view,
 10%. Port budgets count from the mean clock arrival at the registers. Every
 port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+The budgets outside the functional interfaces are ours, since the
+requirements give none. In ``func`` the scan ports are idle but timed on
+``clk`` with 400 ps like the RE stream. In ``shift`` every data port, the
+scan ports included, has 4 ns (40% of the 10 ns period) in and out, which
+leaves a tester's strobe and the chain's last flop half the period each.
+``rst_n`` is asynchronous: its paths to the synchronizer are bounded at one
+``clk`` period (952 ps) in ``func`` and 10 ns in ``shift``, with no hold
+check.
 
 The register bus and the ``clk`` domain cross synchronously: ``ctl_clk``
 edges are ``clk`` edges, so a ``ctl_clk`` to ``clk`` path has one ``clk``
