@@ -141,16 +141,24 @@ def case_backtoback():
     for t in range(17):
         stim.tile(stim.signal(second, t, {0: 1200, 2: 1100, 8: 500, 14: 90}, 30), t == 0)
         if t == 8:
-            # third window's settings land in the middle of tile 8
+            # third window's settings land in the middle of tile 8; its last
+            # cell, 1012, has N_ID1 above 335
             tail = stim.lines[-19:]
             del stim.lines[-19:]
-            stim.window_settings(SSS_CELLS[::-1], 8, 3, kind=1, count=127, start=0)
+            stim.window_settings(SSS_CELLS[::-1][:15] + [1012], 8, 3, kind=1, count=127, start=0)
             stim.commit()
             stim.lines.extend(tail)
 
     third = stim.committed
     for t in range(3):
         stim.tile(stim.signal(third, t, {15: 3000, 4: 2000, 9: 100}, 30), t == 0)
+
+    # loading sweep, one-tile windows
+    stim.window_settings(pbch_cells(2), 0, 1, kind=2, issb=1, count=144, start=0)
+    for delta in list(range(512, 6400, 768)) + [0x7FFF]:
+        stim.write("DELTA", delta)
+        stim.commit()
+        stim.window({1: 1500, 6: 700, 12: 200}, 30)
     stim.end()
     return stim
 
@@ -181,6 +189,15 @@ def case_ci():
 
     # noise alone
     stim.window({}, 500)
+
+    # Faint tiles keep the exponent at 0, so the top bit of the peak energy
+    # falls between bits 15 and 21. Three tiles a level give every engine
+    # each level.
+    stim.write("WINDOW_TILES", 24)
+    stim.commit()
+    for t in range(24):
+        level = [1.5, 2, 3, 4, 6, 8, 11, 16][t // 3]
+        stim.tile(stim.signal(stim.committed, t, {5: level, 11: level / 3}, 1), t == 0)
     stim.end()
     return stim
 
@@ -248,8 +265,8 @@ def case_short():
 CASES = {
     "workload": (case_workload, 2),
     "window256": (case_window256, 1),
-    "backtoback": (case_backtoback, 3),
-    "ci": (case_ci, 4),
+    "backtoback": (case_backtoback, 12),
+    "ci": (case_ci, 5),
     "windows1": (case_windows1, 50),
     "framing": (case_framing, 3),
     "pbch": (case_pbch, 1),
