@@ -1238,6 +1238,14 @@ module tni_tb;
     if (beats_received < 20) begin
       fail("no result packet before the hard reset");
     end
+
+    // A result beat waits through the reset with tready low, and must not
+    // come back once the output leaves reset.
+    sink_stop = 1'b1;
+    wait (res_tvalid || cycle - last_progress > STALL_LIMIT);
+    if (!res_tvalid) begin
+      fail("no result beat waiting before the hard reset");
+    end
     hard_reset_assert();
 
     // a dropped RE beat and an ID read offered while reset is held
@@ -1267,6 +1275,10 @@ module tni_tb;
     @(negedge clk);
     re_tvalid = 1'b0;
     source_manual = 1'b0;
+    if (res_tvalid !== 1'b0) begin
+      fail("result beat from before the hard reset offered again after it");
+    end
+    sink_stop = 1'b0;
     if (accept_edge != release_edge + 3) begin
       fail($sformatf("first RE beat after hard reset taken on edge %0d after release, expected edge 4",
                      accept_edge - release_edge + 1));
@@ -1578,24 +1590,20 @@ module tni_tb;
     end
   endtask
 
-  // one-tile windows against a stopped result stream fill the window queue
+  // One-tile windows against a stopped result stream fill the window queue.
+  // The correlator alone fills it within a few tiles, so the stream stays
+  // stopped until the input has been held off for 4,000 cycles. By then every
+  // engine holds a result with its next tile waiting behind it.
   task automatic queue_full_check();
     logic [31:0] status;
-    logic [63:0] data;
-    logic last;
-    int packets_before;
 
-    write_register(ADDR_WINDOW_TILES, 32'd1);
-    write_register(ADDR_CTRL, CTRL_COMMIT);
-    packets_before = packets_received;
+    load_expected("windows1");
+    sink_exact = 1'b1;
     sink_stop = 1'b1;
-    for (int w = 0; w < 40; w++) begin
-      for (int b = 0; b < TILE_BEATS; b++) begin
-        noise_beat(b, b == 0, data, last);
-        source_push(b == 0, last, data);
-      end
-    end
-    while (re_stall_run < 400 && cycle - last_progress < STALL_LIMIT) begin
+    fork
+      play_case("windows1");
+    join_none
+    while (re_stall_run < 4000 && cycle - last_progress < STALL_LIMIT) begin
       @(posedge clk);
     end
     read_status(status);
@@ -1606,7 +1614,9 @@ module tni_tb;
       fail("RE stream held off on a beat without tuser while the result stream stopped");
     end
     sink_stop = 1'b0;
-    wait_packets(packets_before + 40, "queue full");
+    wait (!player_running);
+    wait_results("windows1 behind a full queue");
+    sink_exact = 1'b0;
     read_status(status);
     if (status[STATUS_QUEUE_FULL]) begin
       fail("STATUS.QUEUE_FULL still set after the queue drained");
