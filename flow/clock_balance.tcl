@@ -11,6 +11,21 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# The placement's buffers at the ports stay as they are. Sign-off wants one
+# between every port and its logic, and setup repair had taken one out.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # the tree's gates, taps and branches
 set clock_gates {}
 foreach inst [$block getInsts] {
