@@ -11,7 +11,7 @@ place-e3-corr,2026-12-21,262c5be,3,placement,89209,-286.8,-2450,,,,30069,2026-12
 place-e3-int,2026-12-21,442bff1,3,placement,88608,-37.9,-39.7,,128,,30049,2026-12-21-placement-integrated.rst
 place-e3-grid,2026-12-21,1f472d5,3,placement,88608,-37.9,-39.7,,168,,30049,2026-12-21-power-grid.rst
 synth-e3-head,2026-12-21,ac33908,3,synthesis,88608,15,,,,,27850,
-droute-e3-first,2026-12-21,f739ea5,3,detailed route,,22.7,0,9.4,97,1025,,2026-12-21-route.rst
+droute-e3-first,2026-12-21,f739ea5,3,detailed route,,22.7,0,9.4,,1025,,2026-12-21-route.rst
 cts-e3,2026-12-21,0e6d5c0,3,clock tree,,9.9,0,10.0,,,30427,2026-12-21-clock-tree.rst
-route-e3,2026-12-21,0e6d5c0,3,global route,,32.7,0,11.1,0,,30918,2026-12-21-route.rst
-droute-e3,2026-12-21,0e6d5c0,3,detailed route,103019,4.3,0,10.0,0,0,30918,2026-12-21-route.rst
+route-e3,2026-12-21,0e6d5c0,3,global route,,32.7,0,11.1,64,,30918,2026-12-21-route.rst
+droute-e3,2026-12-21,0e6d5c0,3,detailed route,103019,4.3,0,10.0,,0,30918,2026-12-21-route.rst
