@@ -94,9 +94,12 @@ final views gave::
     FAIL  electrical   12 of 13 items passed, 488 s
             fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axil_araddr[5]
     PASS  slack        42 of 42 items passed, 490 s
+    PASS  clocks       13 of 13 items passed, 1357 s
+    figures: period_ns=0.952 setup_slack_ns=0.039761 hold_slack_ns=0.009676
 
 Setup and hold therefore pass in both modes at SS and FF on sign-off's own
-extraction. The port buffer that placement put on ``s_axil_araddr[5]`` had
+extraction (39.8 ps and 9.7 ps), and so do its checks of the tree, clock pin
+slew and port register skew. The port buffer that placement put on ``s_axil_araddr[5]`` had
 been taken out by the setup repair after the tree. The clock tree stage now
 marks the placement's port buffers as not to be touched, and a run of the
 same scripts in a scratch folder left no port meeting logic but
@@ -106,7 +109,6 @@ clean with the same figures within 3 ps. Sign-off on it is still to be run.
 Not checked
 -----------
 
-The ``clocks`` group of the run above had not finished when this was
-written. No DRC or LVS deck ran on the GDS, and the router's own check is
+No DRC or LVS deck ran on the GDS, and the router's own check is
 the only DRC figure here. The layout picture in ``doc/layout.png`` is the
 routed design.
