@@ -100,3 +100,17 @@ signoff-bench:
 signoff-early:
 	signoff run signoff/tni.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
+
+# Every result from a clean checkout: the flow to GDS, then the sign-off
+# command, the own checks on the final layout and the clock report. Every
+# part runs, and any failure fails the whole.
+SIGNOFF_DIR := $(BUILD)/signoff/tni
+SIGNOFF_CORES ?= 4
+
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run signoff/tni.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_ODB=$(PNR_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status
