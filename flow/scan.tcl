@@ -200,6 +200,11 @@ proc scan_stitch {order_file} {
           && [string match TIE* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
         odb::dbInst_destroy [[lindex $drivers 0] getInst]
         odb::dbNet_destroy $old
+      } elseif {[$old getName] eq "scan_out\[$k\]"} {
+        # Synthesis also used the port's tie as a constant for SRAM data
+        # pins. That net stays, but under the port's name it would become a
+        # second driver of scan_out in every netlist written from here.
+        $old rename "scan_out_${k}_tie"
       }
     }
     $bterm connect $previous

@@ -100,3 +100,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizer and the tester holds rst_n steady while shifting"
+
+# ports that no register reads
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[15]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers are 32-bit words at byte addresses, so address bits 1:0 are ignored, and no register has a field in write data bits 15 or 27 to 31 (Poggibonsix-TNI interface, Registers)"
