@@ -88,6 +88,7 @@ engine gates on the trunk             376.7      60.7      66.1      +28.9 / +42
 SRAM buffers ahead of the delay       355.8      56.5      56.1      -7.2 / +23.8
 same, current placement               406.9      101.2     84.7      -7.3 / +22.2
 copies of gates, current placement    348.1      45.9      68.7      +5.2 / +29.7
+final run, port buffers kept          349.9      48.5      68.3      +5.4 / +29.9
 ====================================  =========  ========  ========  ======================
 
 The offset is the group's mean arrival less the registers' mean, and a dash
@@ -98,13 +99,13 @@ split of the error between corners gives -12 and +12 ps for single-port and
 Engine buffers at FF
 --------------------
 
-At SS every figure of the final run meets its limit. At FF the engine
-buffers miss the skew limit::
+At SS every figure of the final run (73b258f) meets its limit. At FF the
+engine buffers miss the skew limit::
 
-    clock-ss-clk-insertion                          348.1 ps  limit  380.0  ok
-    clock-ss-clk-skew                                45.9 ps  limit   60.0  ok
-    clock-ff-clk-skew                                68.7 ps  limit   60.0  MISS
-    clock-ff-engine_buffers-skew                     68.7 ps  limit   60.0  MISS
+    clock-ss-clk-insertion                          349.9 ps  limit  380.0  ok
+    clock-ss-clk-skew                                48.5 ps  limit   60.0  ok
+    clock-ff-clk-skew                                68.3 ps  limit   60.0  MISS
+    clock-ff-engine_buffers-skew                     68.3 ps  limit   60.0  MISS
 
 The engine buffers hang straight on their gate's output, and still arrive
 about 25 ps after their target at SS (+5 ps against the registers where the
@@ -132,12 +133,12 @@ step                setup WNS    setup TNS    hold WNS
 ==================  ===========  ===========  ===========
 tree                -270.8       -434.8       -73.8
 balanced            -287.7       -950.0       -64.6
-setup repair        +24.4        0            -56.7
-hold repair         +9.9         0            +10.0
+setup repair        +17.4        0            -64.6
+hold repair         +8.1         0            +10.0
 ==================  ===========  ===========  ===========
 
-The hold buffers take 206.8 um2 of 14,583.9 um2 of cells (1.4%, limit 7%),
-and SLVT cells are 606 of 97,306 (0.6%, limit 25%). These are placement
+The hold buffers take 208.4 um2 of 14,592.0 um2 of cells (1.4%, limit 7%),
+and SLVT cells are 606 of 97,396 (0.6%, limit 25%). These are placement
 estimates with both corners in one session. Most of the hold work is at the
 port registers, whose input delays count from the mean clock arrival with a
 minimum of 0.

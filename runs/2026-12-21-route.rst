@@ -42,8 +42,8 @@ Global route
 ------------
 
 The global route has no overflow against the layers' tracks. The router
-counts 64 gcell edges over the capacity that the 0.25 adjustment leaves, by
-64 tracks in all (97 to 156 edges in earlier runs), each with free tracks
+counts 46 gcell edges over the capacity that the 0.25 adjustment leaves, by
+46 tracks in all (64 to 156 edges in earlier runs), each with free tracks
 left. They lie in the 2.16 um margin below the core, under the accumulators
 (tightest at x = 35 to 38 um), where the accumulators' nets run along the
 die edge. Setting the adjustment to 0 in that margin alone was tried once,
@@ -52,24 +52,25 @@ and the count rose to 273 edges, so it was dropped.
 Timing
 ------
 
-Func mode, the current placement, with ``ENGINES`` at 3 (ps):
+Func mode, the final run (73b258f) on the current placement, with
+``ENGINES`` at 3 (ps):
 
 ===========================  ======  ==========  =======  ==========  =======
 stage                        corner  setup WNS   TNS      hold WNS    parasitics
 ===========================  ======  ==========  =======  ==========  =======
-global route                 SS      -0.8        -2.1     +24.5       global
-                             FF      +198.3      0        -55.9       global
-global route, repaired       SS      +32.7       0        +34.2       global
-                             FF      +209.4      0        +11.1       global
-detailed route               SS      +4.3        0        +27.7       extracted
-                             FF      +230.3      0        +10.0       extracted
+global route                 SS      -0.3        -0.3     +27.1       global
+                             FF      +202.0      0        -53.3       global
+global route, repaired       SS      +36.6       0        +33.4       global
+                             FF      +222.3      0        +10.8       global
+detailed route               SS      +7.2        0        +28.5       extracted
+                             FF      +234.4      0        +10.0       extracted
 ===========================  ======  ==========  =======  ==========  =======
 
 Setup came out 15 ps worse after the detailed route than at the global
 route in one run, which ended at -11.6 ps, so the repair at the global route
-now keeps 20 ps in hand. In the final run it fell by 28 ps and still met.
+now keeps 20 ps in hand. In the final run it fell by 29 ps and still met.
 The detailed route took 0.3 minutes of wall time on eight threads, and
-103,019 cells and 22 SRAMs were routed (30,918 um2 of cells and SRAMs, 66%
+102,948 cells and 22 SRAMs were routed (30,906 um2 of cells and SRAMs, 66%
 of the core). The worst path at SS is still the reset's recovery check into
 the reset synchronizer.
 
@@ -82,14 +83,14 @@ the netlist without taps and fill, the SPEF at SS and the scan order
 change). The fill uses the plain filler cells of each Vt, and no decap,
 because decap cells placed after routing can break the spacing to wires.
 The GDS takes the platform's layer map (pins on datatype 251) and the cells'
-GDS of the three Vt libraries (186 cell layouts merged). The SRAMs have no
+GDS of the three Vt libraries (189 cell layouts merged). The SRAMs have no
 GDS, so they stay as empty black boxes.
 
 Sign-off timing
 ---------------
 
-``signoff run signoff/tni.toml --only slack,clocks,electrical`` on these
-final views gave::
+``signoff run signoff/tni.toml --only slack,clocks,electrical`` on the
+final views of 0e6d5c0 gave::
 
     FAIL  electrical   12 of 13 items passed, 488 s
             fail port_buffers: 1 ports meet logic with no buffer or pad between: s_axil_araddr[5]
@@ -101,10 +102,9 @@ Setup and hold therefore pass in both modes at SS and FF on sign-off's own
 extraction (39.8 ps and 9.7 ps), and so do its checks of the tree, clock pin
 slew and port register skew. The port buffer that placement put on ``s_axil_araddr[5]`` had
 been taken out by the setup repair after the tree. The clock tree stage now
-marks the placement's port buffers as not to be touched, and a run of the
-same scripts in a scratch folder left no port meeting logic but
-``scan_en``, which the first sign-off run did not count. That run routed
-clean with the same figures within 3 ps. Sign-off on it is still to be run.
+marks the placement's port buffers as not to be touched (73b258f), and the
+final run left no port meeting logic but ``scan_en``, which sign-off did not
+count. Its ``slack`` and ``clocks`` groups were not run again.
 
 Not checked
 -----------
