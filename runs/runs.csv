@@ -15,5 +15,5 @@ droute-e3-first,2026-12-21,f739ea5,3,detailed route,,22.7,0,9.4,,1025,,2026-12-2
 cts-e3,2026-12-21,0e6d5c0,3,clock tree,,9.9,0,10.0,,,30427,2026-12-21-clock-tree.rst
 route-e3,2026-12-21,0e6d5c0,3,global route,,32.7,0,11.1,64,,30918,2026-12-21-route.rst
 droute-e3,2026-12-21,0e6d5c0,3,detailed route,103019,4.3,0,10.0,,0,30918,2026-12-21-route.rst
-cts-e3-final,2026-12-21,73b258f,3,clock tree,,8.1,0,10.0,,,30427,2026-12-21-clock-tree.rst
+cts-e3-final,2026-12-21,73b258f,3,clock tree,,8.1,0,10.0,,,30435,2026-12-21-clock-tree.rst
 droute-e3-final,2026-12-21,73b258f,3,detailed route,102948,7.2,0,10.0,46,0,30906,2026-12-21-route.rst
