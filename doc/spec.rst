@@ -575,7 +575,7 @@ M7; M8 and M9 carry only power.
 Clock tree
 ~~~~~~~~~~
 
-One trunk on M6 and M7 with double width and spacing runs from the clock pin
+One trunk on M6 and M7 with double spacing runs from the clock pin
 to four taps: the west half, the engines' north row, the engines' south row
 and the east end. The tree builder builds below the taps. Register sinks aim at
 330 ps at SS, 50 ps below the 380 ps limit. ``ctl_clk`` sinks aim at the same
@@ -594,6 +594,14 @@ macro          internal (m)   lead, SS   lead, FF   error, SS / FF
 single-port    40 ps          52 ps      28 ps      +12 / -12 ps
 two-port       70 ps          90 ps      50 ps      +20 / -20 ps
 =============  =============  =========  =========  ==============
+
+On the routed tree the register mean at FF is 0.70 of its SS value (228.5
+against 327.5 ps, run record "Clock tree"), not 0.55, so the same rule would
+give leads of about 47 and 82 ps. The tree keeps the planned 52 and 90 ps,
+which leaves the FF error at -12 and -21 ps, still inside the skew limit.
+The plan also asked for double width on the trunk, but M6 and M7 have no
+legal width between 0.032 and 0.16 um, so the trunk's rule is double spacing
+alone.
 
 The lead also gives the SRAM inputs most of their 50 ps hold without delay
 cells. Hold is planned, not repaired after the fact: registers that feed an
