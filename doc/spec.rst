@@ -597,8 +597,12 @@ two-port       70 ps          90 ps      50 ps      +20 / -20 ps
 
 On the routed tree the register mean at FF is 0.70 of its SS value (228.5
 against 327.5 ps, run record "Clock tree"), not 0.55, so the same rule would
-give leads of about 47 and 82 ps. The tree keeps the planned 52 and 90 ps,
-which leaves the FF error at -12 and -21 ps, still inside the skew limit.
+give leads of about 47 and 82 ps. The tree aims at the planned 52 and
+90 ps. The clock report gives each SRAM group's offset (pin arrival plus
+internal delay, less the registers' mean) at both corners; the engine
+buffers, which hang on their engine's clock gate, reach only about 65 ps of
+lead, which is what leaves the FF skew over its limit (see the pending
+list).
 The plan also asked for double width on the trunk, but M6 and M7 have no
 legal width between 0.032 and 0.16 um, so the trunk's rule is double spacing
 alone.
