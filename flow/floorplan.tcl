@@ -46,6 +46,11 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $scan_area + $macro_area) / $core_utilization}]
 set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {ceil($aspect_ratio * $core_height / $site_width) * $site_width}]
+if {[info exists frozen_core] && [llength $frozen_core] == 2} {
+  puts [format "outline from this netlist %.2f x %.2f um, frozen %.2f x %.2f um" \
+    $core_width $core_height {*}$frozen_core]
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set x0 $core_margin

@@ -7,6 +7,11 @@ set core_margin 2.16
 set row_height 0.27
 set site_width 0.054
 
+# The outline was fixed at RTL freeze from that netlist: 12,511 um2 of cells,
+# 1,272 um2 of scan allowance and 15,730 um2 of macros at 63% give this core.
+# Later netlists keep it, and the floorplan reports their utilization.
+set frozen_core {306.18 153.09}
+
 # macros
 set macro_halo 2.0
 set pin_channel 8.0
