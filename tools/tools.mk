@@ -33,7 +33,8 @@ export PNR_CTS_ARGS ?= -max_skew 25
 # pictures and anything that needs OpenROAD itself
 OPENROAD ?= openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
 
-# equivalence of a netlist with the RTL
+# equivalence of a netlist with the RTL; the netlist side reads every Vt,
+# since the clock tree and repairs use SLVT cells
 # $(call equivalence,WORK_DIR,NETLIST,STAGES_DIR,ENGINES)
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real build folder with everything copied one level below. The scan outputs
@@ -49,7 +50,7 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
     $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
     --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
     > $(1)/ref.log 2>&1 && \
-  printf '%s\n' $(EQUIV_JOB_LINES) "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS) $(MACRO_LIBS)))]" \
+  printf '%s\n' $(EQUIV_JOB_LINES) "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]" \
     > $(1)/job.yaml && \
   cd $$(realpath $(1)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; grep -h 'Verdict' eqcheck.log; exit $$status; }
