@@ -41,6 +41,8 @@ OPENROAD ?= openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
 # come off both sides, and scan_en is held at 0. Without a named reset no
 # register pairs were found after 15 minutes, and the reference holds x (reads
 # past the end of an array), so an x there may take any value.
+# The clock tree copies some clock gates toward their registers' taps, so the
+# registers behind a copy are paired with those behind the RTL's gate.
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
 equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
@@ -74,6 +76,7 @@ EQUIV_JOB_LINES = \
   "coarse_cells: true" \
   "clock: ['clk']" \
   "control_rule: off" \
+  "cloned_gates: allow" \
   "constants: {scan_en: 0}" \
   "hints: ['in/stages']" \
   "threads: $(EQUIV_THREADS)" \
