@@ -17,3 +17,4 @@ route-e3,2026-12-21,0e6d5c0,3,global route,,32.7,0,11.1,64,,30918,2026-12-21-rou
 droute-e3,2026-12-21,0e6d5c0,3,detailed route,103019,4.3,0,10.0,,0,30918,2026-12-21-route.rst
 cts-e3-final,2026-12-21,73b258f,3,clock tree,,8.1,0,10.0,,,30435,2026-12-21-clock-tree.rst
 droute-e3-final,2026-12-21,73b258f,3,detailed route,102948,7.2,0,10.0,46,0,30906,2026-12-21-route.rst
+signoff-full,2026-12-21,3961378,3,sign-off,89336,41.6,0,9.8,0,0,15066,2026-12-21-signoff.rst
