@@ -180,4 +180,4 @@ Not checked here
 
 No timing repair ran, so these figures are the placement's own. Hold, the
 clock tree and routing are later stages. The drop on the grid is estimated
-in ``doc/physical.rst``, not measured.
+in the physical implementation document, not measured.

@@ -4,7 +4,7 @@ Placement with every unit's timing fix
 The correlator, RE input, result output, pilot regenerator and accumulator
 fixes were each placed on a netlist that lacked some of the others. This run
 synthesized commit 442bff1 as a whole (three engines) and placed it with the
-unchanged floorplan and placement scripts, in build/lead/int/.
+unchanged floorplan and placement scripts, in a build folder of its own.
 
 ==========================  ===============  ===============
 figure                      before (place-   after (place-

@@ -73,7 +73,7 @@ Not checked here
 ----------------
 
 Timing repair, the clock tree, hold and routing are later stages. The drop
-on the grid was estimated in ``doc/physical.rst`` and not measured.
+on the grid was estimated in the physical implementation document and not measured.
 ``signoff run --early`` on this DEF took 7.5 minutes. Its placement group
 (taps, 137,857 cells) passed, and its ``sdc`` group failed on the scan ports,
 which the functional constraints time but the limits give no budget in
