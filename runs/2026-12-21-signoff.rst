@@ -110,3 +110,12 @@ cell area, SLVT at 0.59% of cells, and 63.0% utilization at the floorplan.
 48.5 ps skew, ``ctl_clk`` 325.1 ps and 3.3 ps) and missed one at FF: ``clk``
 skew 68.3 ps against 60 ps, set by the engine buffers, which stands in the
 pending list.
+
+Record of the figures
+---------------------
+
+A second run on the same layout with ``--record`` and the groups that give
+the main figures (bench, size, placement, routing, power, slack, exceptions,
+clocks; 36 minutes, all passing) wrote ``runs/signoff.csv``. Its figures equal
+those of the whole run above. A whole run with the record in place has not
+been made yet.
