@@ -78,3 +78,9 @@ macro_mw.fakeregfile_128x64 = 2.5
 figure = "engine_cycles_per_tile"
 value = "bench_tile_interval * bench_engines"
 max = 1056
+
+# outline fixed at RTL freeze: 2:1 core at 63% of standard cells, scan
+# allowance and SRAMs, die 310.50 x 157.41 um
+[[goal]]
+figure = "die_area_um2"
+max = 48876
