@@ -70,6 +70,7 @@ set register_target [expr {330.0 * $late_factor}]
 set lead {fakeregfile_128x64 90.0}
 set single_port_lead 52.0
 set hang_cell BUFx12f_ASAP7_75t_SL
+set sram_gate_cell ICGx4_ASAP7_75t_SL
 
 proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -116,16 +117,17 @@ proc near {inst} {
 
 # Delay cells until the arrival measured by 'probe' is as near the target as
 # they get: right behind a driver for a branch, ahead of an SRAM's own buffer
-# for an SRAM. The RVT buffer takes the coarse steps and the LVT one the fine.
+# for an SRAM. The delay cells are SLVT like the tree, because RVT and LVT
+# steps balanced at SS left the padded branches up to 40 ps early at FF.
 # Behind a driver the first cell drives the whole branch, so it is a strong
 # one: a two-fold buffer there took 68 ps, twice its usual step.
-set pad_cells {BUFx2_ASAP7_75t_R 30.0 BUFx2_ASAP7_75t_L 20.0}
-set branch_pad_cell BUFx6f_ASAP7_75t_R
+set pad_cells {BUFx2_ASAP7_75t_SL 14.0}
+set branch_pad_cell BUFx6f_ASAP7_75t_SL
 proc pad {where probe target} {
   lassign $where kind object
   set before [{*}$probe]
   set added 0
-  while {$added < 12} {
+  while {$added < 20} {
     set gap [expr {$target - $before}]
     set cell ""
     dict for {candidate step} $::pad_cells {
@@ -172,6 +174,11 @@ proc branch_mean {driver} {
 # own. Hung inside a register tree, they slowed its lower buffers by up to
 # 30 ps. They hang before the branches are balanced, since their wires load
 # the taps and gates.
+#
+# An engine buffer hangs on an SLVT copy of its engine's gate instead, placed
+# at its clock pins and on the same trunk net as the gate. Behind the gate
+# itself the two-port lead of 90 ps was out of reach (65 ps at SS), and delay
+# cells can only make a pin later.
 set by_inst {}
 foreach entry $sram_pins {
   lassign $entry iterm driver
@@ -189,7 +196,23 @@ dict for {name entries} $by_inst {
   set y [um $y]
 
   # a gated SRAM keeps its gate, the others take the nearest tap
-  if {$old_driver in $clock_gates} {
+  if {$old_driver in $clock_gates && [dict exists $lead $master]} {
+    regexp {u_(\w+)_rf} $name -> short
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $sram_gate_cell] [$old_driver getName]_$short]
+    foreach iterm [$old_driver getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net ne "NULL" && $pin ne "GCLK" && [$iterm getSigType] ni {POWER GROUND}} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set copy_net [odb::dbNet_create $block [$copy getName]_gclk]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    set root_net $copy_net
+  } elseif {$old_driver in $clock_gates} {
     set root_net [[$old_driver findITerm GCLK] getNet]
   } else {
     set best ""

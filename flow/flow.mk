@@ -37,3 +37,14 @@ layout-picture: $(LAYOUT_DEF)
 check-floorplan: $(PNR_DIR)/2_place.odb
 	python3 flow/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def \
 		--placed $(PNR_DIR)/2_place.def
+
+# Worst hold and setup paths at the engine buffers and across the clk and
+# ctl_clk boundary, one corner a session like the clock report.
+.PHONY: hold-paths
+HOLD_PATHS_STAGE ?= 6_final
+hold-paths: $(PNR_DIR)/$(HOLD_PATHS_STAGE).odb flow/hold_paths.tcl
+	@for corner in ss ff; do \
+	  CLOCK_STAGE=$(HOLD_PATHS_STAGE) CLOCK_CORNER=$$corner $(PNR) flow/hold_paths.tcl \
+	    > $(PNR_DIR)/logs/hold_paths_$(HOLD_PATHS_STAGE)_$$corner.log 2>&1 || exit 1; \
+	  grep -h -E '^(ss|ff) (hold|setup)' $(PNR_DIR)/logs/hold_paths_$(HOLD_PATHS_STAGE)_$$corner.log; \
+	done
