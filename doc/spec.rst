@@ -360,6 +360,11 @@ products. The engine interleaves two slot streams on its one MAC: the
 factorisation of the newer tile and the back substitution of the previous
 one, which goes first whenever its next slot is ready.
 
+A buffer is read only in a cycle in which the engine issues a slot that takes
+an operand, or a value fetched beside it, from that buffer. An engine that
+waits (for example with its result not yet taken by the accumulator and its
+next tile's energies ready) therefore reads neither buffer.
+
 Accumulator
 -----------
 
@@ -447,6 +452,12 @@ The correlator, each engine and the accumulator sit behind clock gates
 (``tni_clock_gate``), whose test enable is ``scan_en``. Each gate's enable is
 ORed with its domain's reset, because a synchronous reset never reaches flops
 behind a closed gate.
+
+An engine's gate is open while a record word is offered to the engine or
+waits in its record stage, while the engine holds a tile or a result, and
+while its MAC or reciprocal square root has work in flight. Otherwise it is
+closed, so once the block has sent its results and holds no tile, every
+engine's clock is stopped.
 
 Resets
 ------
@@ -599,10 +610,19 @@ On the routed tree the register mean at FF is 0.70 of its SS value (228.5
 against 327.5 ps, run record "Clock tree"), not 0.55, so the same rule would
 give leads of about 47 and 82 ps. The tree aims at the planned 52 and
 90 ps. The clock report gives each SRAM group's offset (pin arrival plus
-internal delay, less the registers' mean) at both corners; the engine
-buffers, which hang on their engine's clock gate, reach only about 65 ps of
-lead, which is what leaves the FF skew over its limit (see the pending
-list).
+internal delay, less the registers' mean) at both corners.
+
+The engine buffers cannot take their lead behind their engine's clock gate,
+because that gate's output leads the gated registers by only about 65 ps at
+SS. Each engine buffer therefore hangs on a copy of its engine's gate (same
+enable and test enable, SLVT), placed at the buffer's clock pins and clocked
+from the same trunk net as the gate itself. Its own clock buffer and delay
+cells follow as for the other SRAMs. Delay cells on every branch are SLVT like
+the tree, since RVT steps balanced at SS left the padded branches up to 40 ps
+early at FF. Wire delay does not scale between the corners while cell delay
+does, so branches near the root (the divided clock and the west tap) still
+arrive earliest at FF.
+
 The plan also asked for double width on the trunk, but M6 and M7 have no
 legal width between 0.032 and 0.16 um, so the trunk's rule is double spacing
 alone.

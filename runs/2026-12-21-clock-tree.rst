@@ -121,6 +121,107 @@ point exists behind the gate. Two tries were taken back:
 What is left is a faster path from the trunk to the engine gates, or a
 lighter load on them.
 
+Engine buffers on copies of their gates
+---------------------------------------
+
+The changed plan (specification, section "Clock tree") was reviewed once
+before it was built, and the findings are in the design review's section
+"Clock plan review". Every run below starts from the same placement (the
+database of commit e672668) and ends with the clock report on the routed
+layout, one corner a session.
+
+Each engine buffer now hangs on its own copy of its engine's clock gate, with
+the gate's enable and test enable, clocked from the same trunk net as the
+gate. Four forms were tried on the clock-tree stage (placement estimates, SS):
+
+==============================================  ===============  ==============
+engine buffers' clock                           arrival, SS      FF skew
+==============================================  ===============  ==============
+behind the engine gate (before)                 254.6 to 269.1   (68.3 routed)
+copy (LVT) beside the gate, driving the pins    292 to 344       126.7
+copy (LVT) at the pins, driving them            298 to 302       86.7
+copy (LVT) at the pins, with its own buffer     270 to 273       79.4
+copy (SLVT) at the pins, with its own buffer    259 to 262       76.0
+copy (ICGx8DC, SLVT) driving the pins           263 to 270       68.6
+==============================================  ===============  ==============
+
+The target was 255 ps. A gate alone cannot drive the two 25 fF clock pins of
+a two-port buffer (147 ps from an ICGx4 with 52 fF on its output), so the
+copy keeps the SRAM's own buffer behind it, and the SLVT copy saves about
+11 ps on the gate. The larger copy loaded the trunk and made every branch
+later.
+
+That alone left the skew at FF over its limit, and the cause was now on the
+register side. A script that grouped every ``clk`` sink by its branch showed
+the padded branches early at FF: the divided clock's registers (nine RVT and
+LVT delay cells) 39 ps before the mean at FF but 9 ps before it at SS, the
+west tap's branch 32 ps before. RVT and LVT delay cells shrink more from SS
+to FF than the SLVT tree does, and wire delay, which this kit prices the same
+at every corner, does not shrink at all. The delay cells are now SLVT
+(``BUFx2``, about 14 ps a step at SS, with a ``BUFx6f`` first). An attempt
+with the kit's ``HB4xp67`` delay cell as the coarse step made the balance
+loop measure earlier arrivals after each insertion, and was dropped without
+finding why.
+
+Routed clock report before (the layout of commit e672668, as at 73b258f) and
+after (commit 98b30d1, no decap or ECO stage yet). Offsets are the group's
+mean arrival, with the 40 or 70 ps model, less the registers' mean:
+
+==================================  ========  ========  ========  ========
+figure (ps)                          SS before   SS after   FF before   FF after
+==================================  ========  ========  ========  ========
+clk registers, mean                    327.5     342.2     228.5     248.5
+clk insertion                          349.9     367.9     263.7     276.5
+clk skew (limit 60)                     48.5      42.0      68.3      58.6
+ctl_clk registers, mean                323.3     339.2     197.2     219.2
+ctl_clk insertion                      325.1     340.4     198.9     220.3
+ctl_clk skew (limit 60)                  3.3       2.6       3.4       2.4
+input buffer insertion                 320.4     346.7     231.4     254.8
+input buffer offset                    -12.1      -5.7       0.9       0.4
+input buffer skew                       33.3      26.7      35.9      36.9
+pilot ring insertion                   349.9     367.9     248.8     269.8
+pilot ring offset                        0.4       6.8       1.7       4.1
+pilot ring skew                         44.1      38.5      53.3      51.9
+engine buffers insertion               340.6     337.0     263.7     276.5
+engine buffers offset                    5.4      -7.9      29.9      25.2
+engine buffers skew                     29.6      24.7      68.3      58.6
+accumulators insertion                 321.0     329.4     222.0     239.6
+accumulators offset                    -15.0     -14.6     -11.6     -13.3
+accumulators skew                       44.1      29.8      33.2      33.8
+ci buffers insertion                   325.1     335.7     244.8     263.0
+ci buffers offset                       -4.8      -8.6      14.4      12.8
+ci buffers skew                         25.3      24.0      49.3      45.1
+==================================  ========  ========  ========  ========
+
+Every figure is within its limit at both corners. The engine buffers stand
+at -7.9 and +25.2 ps against the planned -20 and +20, because their path
+still arrives about 6 ps after its target at SS with no delay cell in it, and
+the FF skew of 58.6 ps leaves 1.4 ps of margin. The low end at FF is still
+the divided clock's registers and the west branch (29 and 25 ps before the
+mean at FF against 3 and 11 ps at SS), both near the root with little wire.
+Two further tries did not help: an ICGx5 copy (FF skew 59.7 ps at the tree
+stage against 57.1) and a copy driving the pins with no buffer.
+
+Hold and setup at the boundaries (``make hold-paths``, extracted, one corner
+a session; worst slack in ps):
+
+==============================  ========  ========  ========  ========
+path                            SS before SS after  FF before FF after
+==============================  ========  ========  ========  ========
+hold, any -> engine buffers        119.0     128.0      33.4      32.7
+hold, engine buffers -> any        109.2      90.8     134.3     120.2
+setup, any -> engine buffers        84.8      65.6     459.3     442.6
+setup, engine buffers -> any       141.6     142.2     391.2     384.3
+hold, clk -> ctl_clk                52.2      39.0      44.2      30.4
+hold, ctl_clk -> clk               324.9     283.5     111.6      94.3
+setup, clk -> ctl_clk              276.4     285.6     354.3     362.0
+setup, ctl_clk -> clk                4.3      76.3     296.8     327.9
+==============================  ========  ========  ========  ========
+
+The correlator's registers have no path into the engine buffers: its records
+reach them through each engine's own last stage. The layout had 6,767 hold
+buffers after the change (3.64% of cell area) against 7,182 (3.85%).
+
 Repair
 ------
 
