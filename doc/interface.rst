@@ -18,10 +18,10 @@ port                       dir   width   clock      function
 ``s_axis_re_tready``       out   1       clk        registered
 ``s_axis_re_tlast``        in    1       clk        32nd beat of a tile
 ``s_axis_re_tuser``        in    1       clk        first beat of a window
-``m_axis_res_tdata``       out   64      clk        result beats (specification, result stream)
+``m_axis_res_tdata``       out   64      clk        registered, result beats (specification, result stream)
 ``m_axis_res_tvalid``      out   1       clk        registered
 ``m_axis_res_tready``      in    1       clk
-``m_axis_res_tlast``       out   1       clk        last beat of a window's packet
+``m_axis_res_tlast``       out   1       clk        registered, last beat of a window's packet or an abort beat
 ``s_axil_awaddr``          in    12      ctl_clk
 ``s_axil_awvalid``         in    1       ctl_clk
 ``s_axil_awready``         out   1       ctl_clk    registered
@@ -29,28 +29,30 @@ port                       dir   width   clock      function
 ``s_axil_wstrb``           in    4       ctl_clk
 ``s_axil_wvalid``          in    1       ctl_clk
 ``s_axil_wready``          out   1       ctl_clk    registered
-``s_axil_bresp``           out   2       ctl_clk
+``s_axil_bresp``           out   2       ctl_clk    registered
 ``s_axil_bvalid``          out   1       ctl_clk    registered
 ``s_axil_bready``          in    1       ctl_clk
 ``s_axil_araddr``          in    12      ctl_clk
 ``s_axil_arvalid``         in    1       ctl_clk
 ``s_axil_arready``         out   1       ctl_clk    registered
-``s_axil_rdata``           out   32      ctl_clk
-``s_axil_rresp``           out   2       ctl_clk
+``s_axil_rdata``           out   32      ctl_clk    registered
+``s_axil_rresp``           out   2       ctl_clk    registered
 ``s_axil_rvalid``          out   1       ctl_clk    registered
 ``s_axil_rready``          in    1       ctl_clk
-``ctl_phase``              out   1       clk        high in the clk cycle that ends on a ctl_clk rise
-``scan_en``                in    1                  scan shift enable
+``ctl_phase``              out   1       clk        high in the clk cycle that ends on a ctl_clk rise,
+                                                    and through a hard reset
+``scan_en``                in    1                  scan shift enable, opens the functional clock gates
 ``test_mode``              in    1                  test mode: bypasses the reset synchronizer, opens the divider
 ``scan_in``                in    16                 scan chain inputs
-``scan_out``               out   16                 scan chain outputs (driven 0 in the RTL)
+``scan_out``               out   16                 scan chain outputs (driven 0 in the RTL, the last
+                                                    flop of each chain in the layout)
 =========================  ====  ======  =========  ====================================================
 
-The streams carry no combinational path from an input to an output. Every
-ready and valid output comes from a register, gated only by its domain's
-reset. Input and output budgets at the SoC's side: 400 ps for the RE stream,
-500 ps for the result stream and ``ctl_phase``, 800 ps for AXI4-Lite, each
-counted from the mean clock arrival at the block's registers.
+No input has a combinational path to an output. Every ready and valid output
+comes from a register, gated only by its domain's reset. Input and output
+budgets at the SoC's side: 400 ps for the RE stream, 500 ps for the result
+stream and ``ctl_phase``, 800 ps for AXI4-Lite, each counted from the mean
+clock arrival at the block's registers.
 
 In functional mode ``scan_en`` and ``test_mode`` must be 0.
 
@@ -64,10 +66,12 @@ RE stream
 ~~~~~~~~~
 
 A beat is taken when ``tvalid`` and ``tready`` are both high. ``tready`` is
-low during either reset, while the input buffer is full, and while the next
-beat would start a window (the input is seeking, or the previous window is
-complete) and the window queue is full. ``tready`` may be high with
-``tvalid`` low. Beats dropped while seeking are taken (``tready`` high) and
+low during either reset, while the next beat would start a tile and all 16
+tile slots of the input buffer are in use, and while the next beat would start
+a window (the input is seeking, or the previous window is complete) and the
+window queue is full. A tile's slot is taken by its first beat, so the beats
+of the tile that fills the buffer are still accepted. ``tready`` may be high
+with ``tvalid`` low. Beats dropped while seeking are taken (``tready`` high) and
 discarded.
 
 Result stream
@@ -83,12 +87,14 @@ AXI4-Lite
 At most one write and one read are in progress. A write is accepted on the
 first ``ctl_clk`` edge that sees both ``awvalid`` and ``wvalid`` high: the
 register changes on that edge, ``awready`` and ``wready`` then rise together
-for one cycle to complete the handshake, and ``bvalid`` follows. No further write is accepted
-until ``bvalid`` has been taken. Reads alike, with ``arready`` and then
-``rvalid``. ``wstrb`` selects the bytes written. Addresses are byte addresses
-of 32-bit registers; bits [1:0] are ignored. An address with no register
-returns ``SLVERR`` (``2'b10``) and reads as 0; every other access returns
-``OKAY``.
+for one cycle to complete the handshake, and ``bvalid`` follows. The next write
+can be accepted from the ``ctl_clk`` edge after the one that takes
+``bvalid``. Reads alike, with ``arready`` and then ``rvalid``. ``wstrb``
+selects the bytes written, so ``CTRL`` and ``STATUS`` act only when
+``wstrb[0]`` is set. Addresses are byte addresses of 32-bit registers; bits
+[1:0] are ignored. An address with no register
+returns ``SLVERR`` (``2'b10``) and reads as 0. Every other access returns
+``OKAY``, a write to ``ID`` or ``CONFIG`` included, which changes nothing.
 
 When a read and a write of the same register are accepted on the same
 ``ctl_clk`` edge, the read returns the value from before the write.
@@ -120,8 +126,9 @@ Every RW register resets to 0, as do the sticky ``STATUS`` bits. Unused bits
 read as 0 and ignore writes. The RW registers hold the *written* settings;
 ``CTRL.COMMIT`` copies ``WINDOW_TILES``, ``DELTA``, ``SEQ``, ``PILOTS`` and all
 ``CELLk`` into the committed set that the next windows take. The committed
-set resets to the RW registers' reset values, so a window started without any
-commit uses them.
+set resets to the RW registers' reset values as they act, so a window started
+without any commit uses them (``WINDOW_TILES`` and ``PILOTS.COUNT`` of 0 act
+as 256).
 
 ``STATUS.QUEUE_FULL`` reads 1 while all four window queue entries are in use.
 ``STATUS.RESETTING`` reads 1 from a ``SOFT_RESET`` write until the ``clk``

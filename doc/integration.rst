@@ -1,0 +1,331 @@
+Poggibonsix-TNI integration notes
+=================================
+
+``tni`` is a flat ASAP7 hard block of 310.50 x 157.41 um that takes received
+resource elements on its west edge and sends one packet of ranked C/I values
+per measurement window on its east edge. Software sets it up over AXI4-Lite
+on the north edge. It runs on one clock, ``clk`` at 1.05 GHz (952 ps), which
+enters at the south-west corner, and makes its register bus clock inside.
+Signals route on M1 to M7, and M8 and M9 carry its power mesh, so the top
+level has no tracks over the block and feeds it from micro-bumps on its M9.
+
+The block holds 22 SRAMs and about 103,000 cells after routing, with three
+solver engines (``CONFIG.ENGINES`` reads 3). A tile of 32 input beats then
+takes about 346 cycles on average (bench run ``workload``), and a source that
+sends faster sees backpressure once the input buffer's 16 tiles are full. The
+function and the registers are in the Poggibonsix-TNI specification and the
+Poggibonsix-TNI interface. This document covers what the top level needs to
+place, connect, time and power the block. The block is not signed off yet
+(see "Open items" below).
+
+Pins
+----
+
+The pins sit on M4 on the west and east edges and on M5 on the north and
+south edges. The RE stream is on the west edge, the result stream on
+the east edge, the register bus and ``ctl_phase`` on the west half of the
+north edge, and ``clk``, reset, test and scan pins on the south edge. Bits of
+a bus are not in order along the edge, because pin placement follows the
+placed logic, so the table gives each port's span. The LEF in the hand-off
+gives each bit's place.
+
+Places are in um from the die's lower-left corner (x along the north and south
+edges, y along the west and east edges). The budgets are those of the
+constraints in each mode and are explained under "Timing at the ports". Each
+port is modelled as driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF,
+about 25 um of wire.
+
+The table below is printed by ``flow/pin_table.py`` from the placed DEF of the
+layout in the sign-off run ``signoff-full`` (commit 3961378). The pins are
+fixed by the floorplan and scan stitching, so the final DEF gives the same
+table. Run ``python3 flow/pin_table.py build/pnr/2_place.def`` to print it
+again, or add ``--bits`` for one row per bit.
+
+==========================  ===  =====  =====  ==================  ====================  ===================  =====================  ====
+port                        dir  edge   layer  place, um           budget, func          budget, shift        driver                 load
+==========================  ===  =====  =====  ==================  ====================  ===================  =====================  ====
+``s_axis_re_tdata[63:0]``   in   west   M4     y 9.04 to 126.25    400 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axis_re_tlast``         in   west   M4     y 124.62            400 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axis_re_tready``        out  west   M4     y 124.72            400 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axis_re_tuser``         in   west   M4     y 124.81            400 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axis_re_tvalid``        in   west   M4     y 124.91            400 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_wdata[31:0]``      in   north  M5     x 1.07 to 151.88    800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_awaddr[11:0]``     in   north  M5     x 1.64 to 154.76    800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_araddr[11:0]``     in   north  M5     x 1.84 to 155.15    800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_wvalid``           in   north  M5     x 146.03            800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_wstrb[3:0]``       in   north  M5     x 146.12 to 146.41  800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_wready``           out  north  M5     x 146.51            800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_rdata[31:0]``      out  north  M5     x 147.18 to 154.48  800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_rresp[1:0]``       out  north  M5     x 148.52 to 151.98  800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_bready``           in   north  M5     x 148.62            800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_awready``          out  north  M5     x 148.72            800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_bvalid``           out  north  M5     x 148.81            800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_awvalid``          in   north  M5     x 148.91            800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_bresp[1:0]``       out  north  M5     x 149.20 to 149.29  800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_rready``           in   north  M5     x 149.39            800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_rvalid``           out  north  M5     x 150.16            800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_arready``          out  north  M5     x 150.44            800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``s_axil_arvalid``          in   north  M5     x 151.02            800 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``ctl_phase``               out  north  M5     x 155.24            500 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``m_axis_res_tdata[63:0]``  out  east   M4     y 25.07 to 126.06   500 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``m_axis_res_tvalid``       out  east   M4     y 28.81             500 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``m_axis_res_tready``       in   east   M4     y 29.00             500 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``m_axis_res_tlast``        out  east   M4     y 29.10             500 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``clk``                     in   south  M5     x 4.14              clock, 952 ps period  clock, 10 ns period  ``BUFx2_ASAP7_75t_R``  5 fF
+``scan_in[15:0]``           in   south  M5     x 13.84 to 296.03   400 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``scan_out[15:0]``          out  south  M5     x 16.38 to 300.88   400 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``test_mode``               in   south  M5     x 32.75             held at 0             held at 1            ``BUFx2_ASAP7_75t_R``  5 fF
+``scan_en``                 in   south  M5     x 32.84             held at 0             held at 1            ``BUFx2_ASAP7_75t_R``  5 fF
+``rst_n``                   in   south  M5     x 32.94             max 952 ps            max 10 ns            ``BUFx2_ASAP7_75t_R``  5 fF
+==========================  ===  =====  =====  ==================  ====================  ===================  =====================  ====
+
+* ``VDD`` on 48 straps of M9, 1.6 um wide
+* ``VSS`` on 47 straps of M9, 1.6 um wide
+
+The AXI4-Lite port has no ``AWPROT`` or ``ARPROT``, and the streams have no
+``TKEEP``, ``TSTRB``, ``TID`` or ``TDEST``. The interconnect drops them. Each
+switching port has a buffer just inside the block, and no input has a
+combinational path to an output.
+
+Clocks
+------
+
+``clk`` is the only clock pin. Its root buffer stands just above the pin, and
+a trunk on M6 and M7 carries it to four taps across the block. The top level
+balances the flops that talk to the block against the arrival at the block's
+registers:
+
+========================================  =========  =========
+figure (ps)                               SS         FF
+========================================  =========  =========
+``clk`` registers, mean arrival           327.5      228.5
+``clk`` latest arrival, SRAMs included    349.9      263.7
+``clk`` skew, SRAMs included              48.5       68.3
+``ctl_clk`` registers, mean arrival       323.3      197.2
+``ctl_clk`` latest arrival                325.1      198.9
+``ctl_clk`` skew                          3.3        3.4
+========================================  =========  =========
+
+These come from the clock report of the routed layout, in the run record
+"Clock tree of the three-engine placement" (commit 73b258f), and the sign-off
+run ``signoff-full`` gave the same. The figures that include SRAMs take each
+SRAM's clock pin arrival plus a modelled internal delay (40 ps single-port,
+70 ps two-port), so they are estimates. The FF skew misses its 60 ps limit
+(see "Open items").
+
+Register bus clock and ``ctl_phase``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file runs on ``ctl_clk``, which is ``clk`` divided by two at the
+entry. A clock gate passes every other ``clk`` pulse, so ``ctl_clk`` has a
+period of 1,904 ps and is high for 476 ps, and each of its rising edges is a
+``clk`` rising edge. It is not a port. Instead the block sends ``ctl_phase``,
+a register output on ``clk`` that is high in the ``clk`` cycle that ends on a
+``ctl_clk`` rising edge. For example:
+
+=========  =============  ==============================
+clk cycle  ``ctl_phase``  edge at the end of the cycle
+=========  =============  ==============================
+n          1              ``clk`` and ``ctl_clk`` (bus edge)
+n + 1      0              ``clk`` only
+n + 2      1              ``clk`` and ``ctl_clk`` (bus edge)
+=========  =============  ==============================
+
+The register bus master runs on ``clk`` and treats a rising edge as a bus edge
+only when ``ctl_phase`` is high. It changes its AXI4-Lite outputs and samples
+the block's outputs on bus edges alone. At the top level the paths between the
+master and the ``s_axil_*`` pins are therefore two-cycle paths on ``clk``
+(setup at the second edge, hold at the launching edge), which matches the
+block's own ``ctl_clk`` timing. While the hard reset is held ``ctl_phase``
+stays high and ``ctl_clk`` follows every ``clk`` edge, so a master that
+follows ``ctl_phase`` sees the right edges then too. After reset
+``ctl_phase`` toggles on each ``clk`` edge.
+
+Resets
+------
+
+``rst_n`` is the hard reset, active low and asynchronous at the pin. Inside,
+a two-flop synchronizer on ``clk`` asserts at once and releases on a clock
+edge, and every other register takes a synchronous reset from it. The top
+level can drive ``rst_n`` from any source. ``clk`` must run while it is low,
+because the synchronous resets need clock edges. The testbench holds it low
+for at least 8 ``clk`` cycles, and shorter pulses were not tested.
+
+Software can also write ``CTRL.SOFT_RESET``, which resets the ``clk``
+domain's processing for 4 ``clk`` cycles and keeps the register file's
+contents, the committed settings included. The ports behave as follows:
+
+=====================  ============================================  ==============================================
+port                   ``rst_n`` low                                 ``CTRL.SOFT_RESET``
+=====================  ============================================  ==============================================
+RE stream              ``tready`` low from the first ``clk`` edge    ``tready`` low for the 4 cycles, then the input
+                       after ``rst_n`` falls. The first beat can     drops beats until the next ``tuser`` beat
+                       be taken on the fourth ``clk`` edge after
+                       ``rst_n`` rises.
+result stream          ``tvalid`` low from the first ``clk`` edge    a pending beat stays until taken, an open
+                       after ``rst_n`` falls, and a pending beat is  packet is closed with an abort beat (all ones,
+                       lost                                          ``tlast`` set), then the output resets
+AXI4-Lite              ready and valid low from the second           unaffected, ``STATUS.RESETTING`` reads 1 until
+                       ``ctl_clk`` edge after ``rst_n`` falls at     the output has left its soft reset
+                       the latest. The first access can be
+                       accepted on the sixth ``clk`` edge after
+                       ``rst_n`` rises, a bus edge.
+``ctl_phase``          held high                                     unaffected
+=====================  ============================================  ==============================================
+
+The edge counts after ``rst_n`` rises assume that the release clears the
+synchronizer's first flop on the first edge, and can be one more otherwise.
+A transfer that completes on the edge at which its side enters reset is lost
+with the rest of that domain's state. An AXI4-Lite transaction in progress is
+lost without a response, so the master must be reset together with the block.
+
+Scan
+----
+
+The block has full scan with 16 chains, stitched by place, with both ends of
+each chain near the south edge. The 474 ``ctl_clk`` flops form one chain of
+their own (chain 4 in the current layout), and the 16,970 ``clk`` flops fill
+the other 15 chains with 1,131 or 1,132 flops each. The two flops of the reset
+synchronizer are not on a chain. A load therefore takes 1,132 shifts, or
+11.3 us at 100 MHz.
+
+The hand-off's scan order lists each chain from ``scan_in[k]`` to
+``scan_out[k]``, one flop a line. ASAP7's scan flops have only an inverting
+output, so each flop inverts the chain, and the list marks each flop whose
+state is the complement of the bit shifted in. A chain of odd length (1,131)
+gives the complement at ``scan_out``.
+
+=============  ===================================================================
+pin            in test
+=============  ===================================================================
+``test_mode``  1 for the whole test. It bypasses the reset synchronizer, so
+               ``rst_n`` drives the resets directly, and holds the divider gate
+               open, so the register file shifts on ``clk`` with the rest.
+``scan_en``    1 to shift, 0 to capture. It also opens the functional clock
+               gates of the correlator, the engines and the accumulator.
+``rst_n``      held steady while shifting
+``clk``        100 MHz (10 ns) in shift
+=============  ===================================================================
+
+In the ``shift`` mode each data port has 4 ns in and out, 40% of the period.
+``test_mode`` and ``scan_en`` are set by case analysis in both modes, so their
+changes are not timed, and the tester must give them a whole shift period to
+settle. In functional mode both must be 0. The ``scan_out`` pins then follow
+the last flop of each chain and toggle with the design's state, so the top
+level connects them to test logic only.
+
+Power
+-----
+
+The grid has followpins on M1 and M2, straps on M5, M6 and M7, and a mesh of
+1.6 um straps at a 6.4 um pitch on M8 and M9, which carry only power. Each
+pitch holds one VDD and one VSS strap. The M9 straps are the block's supply
+pins.
+
+The drop analysis assumes the SoC's power micro-bumps on a 40 um checkerboard
+with 16 um pads, eight columns by four rows over the die. Bump ``(i, j)`` sits
+at ``x = 20 + 40 i`` and ``y = 20 + 40 j`` um (``i`` from 0 to 7, ``j`` from 0
+to 3), and is VDD where ``i + j`` is even and VSS where it is odd, so each
+rail has 16 bumps. Each bump feeds the M9 straps of its net that cross its pad,
+at points every 4 um along them (200 points a rail, listed in
+``signoff/tni.bumps.toml``). If the SoC puts its bumps elsewhere, the drop
+must be analysed again with the real places.
+
+The requirement gives a static drop of at most 3% per rail, and the drops of
+the levels add, so the 3% is shared between the block and the levels above
+its bumps. The block's measured share is:
+
+======  ===========  ==========  ==============================
+rail    block drop   of 0.63 V   left for the levels above
+======  ===========  ==========  ==============================
+VDD     1.33%        8.4 mV      1.67% (10.5 mV)
+VSS     1.25%        7.9 mV      1.75% (11.0 mV)
+======  ===========  ==========  ==============================
+
+The drop was measured by the sign-off run ``signoff-full`` (run record "Whole
+sign-off run on the frozen RTL", commit 3961378) at 181 mW, the routed
+netlist's power on the testbench's workload at 952 ps. The SRAMs' 65 mW of
+that is an estimate (4 mW for each 256x128, 3 for each 256x64, 2 for each
+256x32 and 2.5 for each two-port buffer), so the drop is an estimate too.
+
+Timing at the ports
+-------------------
+
+The block was closed against these external budgets. Each is counted from the
+mean clock arrival at the block's registers (327.5 ps for ``clk`` and 323.3 ps
+for ``ctl_clk`` at SS, see "Clocks"), not from the ``clk`` pin.
+
+==========================  ===========  ==========================  ===========================
+ports                       clock        inputs, max / min           outputs, max / min
+==========================  ===========  ==========================  ===========================
+RE stream                   ``clk``      400 / 0 ps                  400 / 0 ps (``tready``)
+result stream               ``clk``      500 / 0 ps (``tready``)     500 / 0 ps
+``ctl_phase``               ``clk``                                  500 / 0 ps
+AXI4-Lite                   ``ctl_clk``  800 / 0 ps                  800 / 0 ps
+``scan_in``, ``scan_out``   ``clk``      400 / 0 ps (idle)           400 / 0 ps (idle)
+==========================  ===========  ==========================  ===========================
+
+``rst_n`` has no budget at the top level, since the block takes it
+asynchronously. Inside, its path from the pin to the synchronizer is bounded
+at one ``clk`` period.
+
+An input's maximum is the time the top level may take from the clock edge to
+the pin, and its minimum of 0 means the block assumes that no input changes
+before the clock reaches its registers. An output's maximum is the time left
+to the top level from the pin to its capturing register. For example, an SoC
+flop that drives ``s_axis_re_tdata`` and is balanced to 327.5 ps at SS may
+spend 400 ps on its clock-to-output delay and the wire to the pin, and its
+clock-to-output delay covers the minimum. Hold on the wires between the levels
+is the top level's to close, since the block counted on no delay there.
+
+The top level's analysis should use the block's numbers as well: 3% of each
+period as setup uncertainty (28.56 ps on ``clk``, 57.12 ps on ``ctl_clk``),
+8 ps for hold, 5% early and late derates on cells and nets, and 10% on the
+SRAMs. In ``shift`` the budgets are 4 ns on each data port, and ``rst_n`` is
+bounded at 10 ns. The sign-off run ``signoff-full`` met setup with +41.6 ps and
+hold with +9.8 ps in both modes at SS, TT and FF. Paths into and out of the
+SRAMs use their typical-only view, so their slack is an estimate.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views in ``build/handoff``:
+
+* the GDS of the routed block (the SRAMs have no layout in the kit and stay
+  empty outlines),
+* the routed netlist and the scan order of the 16 chains,
+* the constraints of each mode (``func`` and ``shift``),
+* the LEF abstract with the pins, the routing obstructions and the M9 supply
+  straps,
+* Liberty timing views at SS and FF,
+* the parasitics of the routed block (SPEF),
+* the clock report, with insertion and skew for each clock domain and SRAM
+  group at SS and FF.
+
+Open items
+----------
+
+The block is not signed off. No whole sign-off run has passed yet. The last
+whole run passed all checks but the record of its figures, which a later run
+has written. The pending list in ``signoff/pending`` and the README carry the
+state. The items below concern integration.
+
+* The ``clk`` skew at FF is 68.3 ps against a limit of 60 ps. The engine
+  buffers arrive late behind their engines' clock gates (run record "Clock
+  tree of the three-engine placement"). At SS the skew is 48.5 ps.
+* Our equivalence proof of the routed netlist against the RTL gives no
+  answer within its 30 minutes. The placed netlist is proved equal to the
+  RTL, and sign-off proves the routed netlist equal to the synthesized one.
+* The SRAMs are the kit's abstract models. Their timing is a typical view
+  only, their clock arrival rests on the 40 and 70 ps internal delay model,
+  and their power of 65 mW is an estimate. Each figure that involves them
+  (SRAM path slack, the SRAM groups' skew and offsets, power and IR drop) is
+  an estimate. They have no layout, so DRC and LVS see them as black boxes.
+* Capture in test mode (``test_mode`` 1, ``scan_en`` 0) is not a timed mode,
+  and no test patterns or fault coverage have been made for the block. The
+  SRAMs have no test logic and are not covered by scan.
+* Sign-off did not search the ``shift`` mode for clock domain crossings, and
+  its DRC deck ran on 103 of the die's 512 windows. ASAP7 has no antenna
+  rules.
+* The Liberty views and the LEF have not been checked against a flat timing
+  run of a top level that holds the block.
