@@ -33,7 +33,7 @@ $(PNR_DIR)/4_route.odb: $(PNR_DIR)/3_cts.odb flow/route.tcl $(LAYOUT_SCRIPTS)
 
 # The detailed route is pinned to eight threads, so that its result does
 # not depend on the machine.
-$(PNR_DIR)/5_droute.odb: PNR_THREADS = 8
+$(PNR_DIR)/5_droute.odb: private PNR_THREADS = 8
 $(PNR_DIR)/5_droute.odb: $(PNR_DIR)/4_route.odb flow/route.tcl $(LAYOUT_SCRIPTS)
 	rm -f $@
 	set -o pipefail; ROUTE_STEP=detailed $(PNR) flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_droute.log
