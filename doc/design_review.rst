@@ -83,20 +83,32 @@ First review
        alone, leaving nothing for the logic.
      - Micro-bumps on a 40 um VDD/VSS checkerboard, each fed over its pad on
        M9; M8 and M9 straps sized from SRAM plus logic power.
-     - sign-off IR drop on the routed layout (not run yet)
+     - sign-off ``grid`` and ``ir`` on the routed layout, run
+       ``signoff-full`` (run record "Whole sign-off run on the frozen RTL"):
+       1.33% on VDD and 1.25% on VSS at 181 mW; the straps' sizing in run
+       record "Power grid straps below the mesh"
    * - R9
      - medium
      - The SRAM clock lead was set at SS only, leaving 31 ps of skew at FF and
        a hold cell on each single-port input.
      - Lead split between the corners: 52 ps (single-port) and 90 ps
        (two-port) at SS.
-     - clock report at SS and FF; hold-buffer share (not run yet)
+     - clock report and hold-buffer share on the layout of run
+       ``signoff-full`` (run records "Clock tree of the three-engine
+       placement" and "Whole sign-off run on the frozen RTL"): 48.5 ps skew
+       at SS and hold buffers at 3.85% of cell area. The skew at FF missed
+       at 68.3 ps against 60 ps and is still open, listed in the pending list
+       as ``clock-ff-clk-skew``. With the engine buffers on copies of their
+       gates (commit 98b30d1) the routed clock report reads 58.6 ps at FF,
+       which no sign-off run has confirmed yet.
    * - R10
      - medium
      - ``s_axil_phase`` took 500 ps while its interface takes 800 ps.
      - Renamed ``ctl_phase``, a ``clk`` output with the 500 ps ``clk`` figure.
-     - early sign-off (sdc, constrained) on the placed layout; slack at
-       sign-off not run yet
+     - early sign-off (sdc, constrained) on the placed layout; sign-off
+       ``sdc``, ``constrained`` and ``slack`` on the routed layout, run
+       ``signoff-full`` (run record "Whole sign-off run on the frozen RTL"),
+       all passing
    * - R11
      - medium to high
      - The cell ceiling of 176,000 lets synthesis pass at up to 264,000 cells,

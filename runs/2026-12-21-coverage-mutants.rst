@@ -117,7 +117,9 @@ that still load every cycle (the multiplier operand stages and the buffers'
 read data) are reloaded by the next tile before any valid slot reads them.
 
 The bars allow for these three and the mutants group passes, so
-signoff/pending gets no row for them.
+signoff/pending gets no row for them. Mutants 8 and 28 were later caught by
+checks at the engine buffers' pins, and mutant 99 proved equal on the
+sequencer alone (run record "Engine mutants seen at the buffers").
 
 Results
 -------

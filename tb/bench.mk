@@ -48,3 +48,16 @@ bench-4state:
 	set -o pipefail; $(SIMULATE_SEEDED) $(BENCH_MACROS) $(BENCH_SOURCES) \
 	  +test=$(BENCH_4STATE_TEST) +period_ns=$(BENCH_PERIOD) 2>&1 | tee $(BENCH_DIR)/4state_$(BENCH_4STATE_TEST).log
 	grep -v '^- ' $(BENCH_DIR)/4state_$(BENCH_4STATE_TEST).log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# Proof that the sequencer equals its copy in which F_ROWS clears f_k on the
+# inverted condition. It passes only on sby's exit 0.
+FORMAL_DIR := $(BUILD)/formal
+
+.PHONY: formal-seq
+
+formal-seq:
+	rm -rf $(FORMAL_DIR)
+	mkdir -p $(FORMAL_DIR)
+	cp rtl/tni_engine_pkg.sv rtl/tni_engine_seq.sv tb/formal/tni_engine_seq_f_k.sv tb/formal/tni_engine_seq_f_k.sby $(FORMAL_DIR)
+	perl tb/formal/f_k_mutant.pl < rtl/tni_engine_seq.sv > $(FORMAL_DIR)/tni_engine_seq_mutant.sv
+	cd $(FORMAL_DIR) && sby -f tni_engine_seq_f_k.sby > sby.log 2>&1; status=$$?; tail -n 3 $(FORMAL_DIR)/sby.log; exit $$status

@@ -1130,6 +1130,38 @@ module tni_tb;
     end
   endtask
 
+  // engine clocks and buffer reads, seen at the engine buffers' pins
+  localparam int CLOCK_STOP_LIMIT = 4000;
+  localparam int CLOCK_STOP_SPAN = 64;
+  localparam int STALL_SETTLED = 3000;
+
+  // No input follows the end of a run, so every engine's gate must close
+  // once its last tile and result are gone. We give the engines 4,000 cycles
+  // to finish and want 64 of them without a clock edge at any engine buffer.
+  task automatic check_engine_clocks_stop();
+    longint edges;
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    @(negedge clk);
+    edges = tni_rf_activity_pkg::clock_edges;
+    while (quiet < CLOCK_STOP_SPAN && waited < CLOCK_STOP_LIMIT) begin
+      @(negedge clk);
+      waited++;
+      if (tni_rf_activity_pkg::clock_edges == edges) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+        edges = tni_rf_activity_pkg::clock_edges;
+      end
+    end
+    if (quiet < CLOCK_STOP_SPAN) begin
+      fail($sformatf("engine clock still running %0d cycles after the traffic ended (last edge at %s)",
+                     waited, tni_rf_activity_pkg::last_clocked));
+    end
+  endtask
+
   // figures
   function automatic longint tile_cycle(input int tile);
     return source_taken_cycle[tile_first_sequence[tile] - 1];
@@ -1596,6 +1628,7 @@ module tni_tb;
   // engine holds a result with its next tile waiting behind it.
   task automatic queue_full_check();
     logic [31:0] status;
+    longint reads;
 
     load_expected("windows1");
     sink_exact = 1'b1;
@@ -1603,8 +1636,23 @@ module tni_tb;
     fork
       play_case("windows1");
     join_none
+    while (re_stall_run < STALL_SETTLED && cycle - last_progress < STALL_LIMIT) begin
+      @(posedge clk);
+    end
+
+    // The input has taken nothing for 3,000 cycles, so no window entry was
+    // freed and no record sent in that time. Every engine has issued all the
+    // slots it can and waits for the accumulator, and a buffer read in this
+    // stretch serves no slot.
+    @(negedge clk);
+    reads = tni_rf_activity_pkg::reads;
     while (re_stall_run < 4000 && cycle - last_progress < STALL_LIMIT) begin
       @(posedge clk);
+    end
+    @(negedge clk);
+    if (tni_rf_activity_pkg::reads != reads) begin
+      fail($sformatf("%0d engine buffer reads while every engine waited on the accumulator (last at %s)",
+                     tni_rf_activity_pkg::reads - reads, tni_rf_activity_pkg::last_read));
     end
     read_status(status);
     if (!status[STATUS_QUEUE_FULL]) begin
@@ -1869,6 +1917,7 @@ module tni_tb;
       check_status_idle();
       check_registers();
     end
+    check_engine_clocks_stop();
     finish_run();
   end
 
