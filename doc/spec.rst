@@ -26,19 +26,19 @@ A tile moves west to east through the units below. Every unit after the
 input is sized for one tile per 150 cycles (the rate of 7 engines), so only
 the solver engines set the rate.
 
-============================  ==============  =====================================
-unit                          module          memories
-============================  ==============  =====================================
-RE input and window queue     ``tni_re_in``   4 x ``fakeram7_256x32`` (input buffer)
-pilot regenerator             ``tni_pilot``   4 x ``fakeram_256x64`` (pilot ring)
-correlator and Gram           ``tni_corr``    none
-solver engine, ENGINES copies ``tni_engine``  2 x ``fakeregfile_128x64`` each
-power accumulator             ``tni_accum``   6 x ``fakeram_256x128``
-ranker and C/I mapper         ``tni_rank``    2 x ``fakeram_256x64``
-result output                 ``tni_res_out`` none
-register file                 ``tni_regs``    none
-clocks and resets             ``tni_clk_rst`` none
-============================  ==============  =====================================
+============================  =================  =====================================
+unit                          module             memories
+============================  =================  =====================================
+RE input and window queue     ``tni_re_in``      4 x ``fakeram7_256x32`` (input buffer)
+pilot regenerator             ``tni_pilot``      4 x ``fakeram_256x64`` (pilot ring)
+correlator and Gram           ``tni_corr``       none
+solver engines (``ENGINES``)  ``tni_engine``     2 x ``fakeregfile_128x64`` each
+power accumulator             ``tni_accum``      6 x ``fakeram_256x128``
+ranker and C/I mapper         ``tni_rank``       2 x ``fakeram_256x64``
+result output                 ``tni_res_out``    none
+register file                 ``tni_regs``       none
+clocks and resets             ``tni_clk_rst``    none
+============================  =================  =====================================
 
 ``ENGINES`` is the size parameter, accepted from 3 to 7. The sustained tile
 interval is about 1,050 cycles divided by the engine count, and the rate goal

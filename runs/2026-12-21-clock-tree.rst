@@ -167,31 +167,31 @@ Routed clock report before (the layout of commit e672668, as at 73b258f) and
 after (commit 98b30d1, no decap or ECO stage yet). Offsets are the group's
 mean arrival, with the 40 or 70 ps model, less the registers' mean:
 
-==================================  ========  ========  ========  ========
-figure (ps)                          SS before   SS after   FF before   FF after
-==================================  ========  ========  ========  ========
-clk registers, mean                    327.5     342.2     228.5     248.5
-clk insertion                          349.9     367.9     263.7     276.5
-clk skew (limit 60)                     48.5      42.0      68.3      58.6
-ctl_clk registers, mean                323.3     339.2     197.2     219.2
-ctl_clk insertion                      325.1     340.4     198.9     220.3
-ctl_clk skew (limit 60)                  3.3       2.6       3.4       2.4
-input buffer insertion                 320.4     346.7     231.4     254.8
-input buffer offset                    -12.1      -5.7       0.9       0.4
-input buffer skew                       33.3      26.7      35.9      36.9
-pilot ring insertion                   349.9     367.9     248.8     269.8
-pilot ring offset                        0.4       6.8       1.7       4.1
-pilot ring skew                         44.1      38.5      53.3      51.9
-engine buffers insertion               340.6     337.0     263.7     276.5
-engine buffers offset                    5.4      -7.9      29.9      25.2
-engine buffers skew                     29.6      24.7      68.3      58.6
-accumulators insertion                 321.0     329.4     222.0     239.6
-accumulators offset                    -15.0     -14.6     -11.6     -13.3
-accumulators skew                       44.1      29.8      33.2      33.8
-ci buffers insertion                   325.1     335.7     244.8     263.0
-ci buffers offset                       -4.8      -8.6      14.4      12.8
-ci buffers skew                         25.3      24.0      49.3      45.1
-==================================  ========  ========  ========  ========
+========================  =========  ========  =========  ========
+figure (ps)               SS before  SS after  FF before  FF after
+========================  =========  ========  =========  ========
+clk registers, mean           327.5     342.2      228.5     248.5
+clk insertion                 349.9     367.9      263.7     276.5
+clk skew (limit 60)            48.5      42.0       68.3      58.6
+ctl_clk registers, mean       323.3     339.2      197.2     219.2
+ctl_clk insertion             325.1     340.4      198.9     220.3
+ctl_clk skew (limit 60)         3.3       2.6        3.4       2.4
+input buffer insertion        320.4     346.7      231.4     254.8
+input buffer offset           -12.1      -5.7        0.9       0.4
+input buffer skew              33.3      26.7       35.9      36.9
+pilot ring insertion          349.9     367.9      248.8     269.8
+pilot ring offset               0.4       6.8        1.7       4.1
+pilot ring skew                44.1      38.5       53.3      51.9
+engine buffers insertion      340.6     337.0      263.7     276.5
+engine buffers offset           5.4      -7.9       29.9      25.2
+engine buffers skew            29.6      24.7       68.3      58.6
+accumulators insertion        321.0     329.4      222.0     239.6
+accumulators offset           -15.0     -14.6      -11.6     -13.3
+accumulators skew              44.1      29.8       33.2      33.8
+ci buffers insertion          325.1     335.7      244.8     263.0
+ci buffers offset              -4.8      -8.6       14.4      12.8
+ci buffers skew                25.3      24.0       49.3      45.1
+========================  =========  ========  =========  ========
 
 Every figure is within its limit at both corners. The engine buffers stand
 at -7.9 and +25.2 ps against the planned -20 and +20, because their path
@@ -205,18 +205,18 @@ stage against 57.1) and a copy driving the pins with no buffer.
 Hold and setup at the boundaries (``make hold-paths``, extracted, one corner
 a session; worst slack in ps):
 
-==============================  ========  ========  ========  ========
-path                            SS before SS after  FF before FF after
-==============================  ========  ========  ========  ========
-hold, any -> engine buffers        119.0     128.0      33.4      32.7
-hold, engine buffers -> any        109.2      90.8     134.3     120.2
-setup, any -> engine buffers        84.8      65.6     459.3     442.6
-setup, engine buffers -> any       141.6     142.2     391.2     384.3
-hold, clk -> ctl_clk                52.2      39.0      44.2      30.4
-hold, ctl_clk -> clk               324.9     283.5     111.6      94.3
-setup, clk -> ctl_clk              276.4     285.6     354.3     362.0
-setup, ctl_clk -> clk                4.3      76.3     296.8     327.9
-==============================  ========  ========  ========  ========
+============================  =========  ========  =========  ========
+path                          SS before  SS after  FF before  FF after
+============================  =========  ========  =========  ========
+hold, any -> engine buffers       119.0     128.0       33.4      32.7
+hold, engine buffers -> any       109.2      90.8      134.3     120.2
+setup, any -> engine buffers       84.8      65.6      459.3     442.6
+setup, engine buffers -> any      141.6     142.2      391.2     384.3
+hold, clk -> ctl_clk               52.2      39.0       44.2      30.4
+hold, ctl_clk -> clk              324.9     283.5      111.6      94.3
+setup, clk -> ctl_clk             276.4     285.6      354.3     362.0
+setup, ctl_clk -> clk               4.3      76.3      296.8     327.9
+============================  =========  ========  =========  ========
 
 The correlator's registers have no path into the engine buffers: its records
 reach them through each engine's own last stage. The layout had 6,767 hold

@@ -11,21 +11,21 @@ Cells are counted by instance path in the flat netlist (``unit_cells.txt``);
 Cells per unit
 --------------
 
-=============  ========  ========  ========
-unit           6 engines 4 engines 3 engines
-=============  ========  ========  ========
-u_re_in           3,728     3,724     3,738
-u_pilot           7,901     7,825     8,086
-u_corr           21,875    21,851    23,847
-g_engine[k]      12,965    13,208    13,007 to 13,129
-u_accum           5,867     5,575     5,566
-u_rank            6,804     6,759     6,673
-u_res_out           835       835       850
-u_regs            1,955     1,943     1,981
-u_clk_rst            34        34        33
-top                  24        26        28
-total           126,813   101,404    89,997
-=============  ========  ========  ========
+=============  =========  =========  ================
+unit           6 engines  4 engines  3 engines
+=============  =========  =========  ================
+u_re_in            3,728      3,724             3,738
+u_pilot            7,901      7,825             8,086
+u_corr            21,875     21,851            23,847
+g_engine[k]       12,965     13,208  13,007 to 13,129
+u_accum            5,867      5,575             5,566
+u_rank             6,804      6,759             6,673
+u_res_out            835        835               850
+u_regs             1,955      1,943             1,981
+u_clk_rst             34         34                33
+top                   24         26                28
+total            126,813    101,404            89,997
+=============  =========  =========  ================
 
 Without the engines the block is about 49,000 cells, and each engine adds about
 13,000, where the outline was first sized for 9,500. The correlator is 22,000
