@@ -189,3 +189,96 @@ Second review
        ``E_tot <= E_k`` and read +63.5 dB for every cell.
      - ``E_k = 0`` reads -64 dB and is tested first.
      - model test; bench run ``ci`` (silent tile)
+
+Clock plan review
+-----------------
+
+The changed clock plan for the engine buffers (each on a copy of its engine's
+clock gate, specification section "Clock tree") was reviewed once before it
+was built, by a reviewer who saw only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - A copy of the same gate on the same trunk net arrives when the gate
+       does, so only the SRAM's own buffer (15 to 25 ps) could be gained and
+       the 90 ps lead stays out of reach.
+     - The copy is SLVT and stands at the SRAM's clock pins, so the trunk
+       carries the clock there. The lead reached about 82 ps at SS.
+     - run record "Clock tree", section "Engine buffers on copies of their
+       gates" (four forms compared)
+   * - C2
+     - high
+     - With the engine buffers at +20 ps at FF the skew keeps 1.6 ps of
+       margin, and the move to -20 ps at SS can push SS skew over 60 ps.
+     - The branches' delay cells are SLVT, which took the early branches at
+       FF from 39 to 29 ps before the mean. SS skew fell to 42.0 ps.
+     - clock report at SS and FF (``make clock-report``); FF skew 58.6 ps,
+       1.4 ps of margin, is stated in the run record
+   * - C3
+     - medium
+     - Six copies and their wires load the trunk net, which delays every
+       branch behind it and moves ``clk`` against ``ctl_clk``.
+     - None beyond measuring it: the registers' mean rose from 327.5 to
+       342.2 ps at SS, insertion stays under 380 ps.
+     - clock report; ``make hold-paths`` (``clk`` to ``ctl_clk`` hold 30.4 ps
+       at FF)
+   * - C4
+     - medium
+     - If a copy missed its enable's setup while the gate met it, buffers
+       and registers would be enabled on different cycles, which equivalence
+       would not see.
+     - The copies are clock-gating cells, whose enable is timed at every
+       corner like a register input.
+     - sign-off ``slack`` group (setup and hold at SS, TT and FF)
+   * - C5
+     - medium
+     - An earlier SRAM clock costs setup into the buffers and hold from their
+       read data, and the SRAM's typical-only view carries a 10% derate.
+     - Measured before and after; the constraints derate the SRAMs by 10%.
+     - ``make hold-paths`` table in the run record; sign-off ``slack`` and
+       ``sdc``
+   * - C6
+     - medium
+     - Each copy is a gate that the RTL does not have, driving the SRAM clock
+       pins.
+     - Copies keep the gate's enable and test enable nets.
+     - sign-off ``equiv`` (routed against synthesized netlist); the flow's own
+       equivalence steps in CI
+   * - C7
+     - low
+     - A copy with an unknown enable after reset could clock the SRAMs with
+       X.
+     - Copies share the gate's nets, so they are known whenever the gate is.
+     - own scan check (shift through every chain of the final netlist) and
+       four-state reset check
+   * - C8
+     - low
+     - The copy's delay cells toggle while an engine is idle, and a gate now
+       drives an SRAM's clock buffer.
+     - Delay cells stand behind the copy, so they stop with it; the SRAM's
+       own buffer still drives its pins.
+     - sign-off ``clocks`` and ``electrical`` (clock-pin slew); idle power
+       was not measured on its own
+   * - C9
+     - low
+     - The plan's ratio of 0.62 to 0.70 between the corners gives +7 to
+       +14 ps at FF for a 90 ps lead, not +15 to +20.
+     - The lead stays planned at 90 ps; the reached 82 ps gives -7.9 and
+       +25.2 ps.
+     - clock report at SS and FF
+   * - C10
+     - low
+     - The figures were taken at three engines, not the plan's six.
+     - None: the block is built at three engines (run record "First
+       full-size synthesis"), so the measurements are of the block handed
+       off.
+     - size check of the sign-off run
