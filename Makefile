@@ -58,6 +58,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include signoff/checks.mk
+-include flow/hold.mk
 
 .PHONY: all synth equiv bumps signoff-bench signoff-early lock clean-synth
 
@@ -106,11 +107,13 @@ signoff-early:
 # part runs, and any failure fails the whole.
 SIGNOFF_DIR := $(BUILD)/signoff/tni
 SIGNOFF_CORES ?= 4
+# --release for the release run, --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	signoff run signoff/tni.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run signoff/tni.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_ODB=$(PNR_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	exit $$status

@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
+# The SDC sets a variable of the same name, so the pattern is kept first.
+set divider_pattern $divider_gate
 open_stage 3_cts_tree
 source $results/clock_taps.tcl
 
@@ -262,10 +264,19 @@ set latest [tcl::mathfunc::max {*}[dict values $before_means]]
 set register_target [expr {min(max($register_target, $latest - 10.0 * $late_factor), 345.0 * $late_factor)}]
 puts [format "register target %.1f ps midway at SS" [expr {$register_target / $late_factor}]]
 
+# The divided clock's registers sit nearest the root, with the least wire, so
+# at FF they arrived 29 ps ahead of the clk registers they feed while
+# balanced at SS. Their branch aims 27 ps late at SS to split that between
+# the corners.
+set divider_lead [expr {27.0 * $late_factor}]
 set branch_report {}
 foreach driver $branch_drivers {
   set before [dict get $before_means $driver]
-  lassign [pad [list driver $driver] [list branch_mean $driver] $register_target] added after
+  set target $register_target
+  if {[string match $divider_pattern [$driver getName]]} {
+    set target [expr {$register_target + $divider_lead}]
+  }
+  lassign [pad [list driver $driver] [list branch_mean $driver] $target] added after
   lappend branch_report [format "%-50s %7.1f %7.1f  %d cells" [$driver getName] [expr {$before / $late_factor}] [expr {$after / $late_factor}] $added]
 }
 

@@ -65,7 +65,13 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 20.0 -skip_last_gasp
-  repair_timing -hold -hold_margin 10.0
+
+  # Hold is repaired on placement estimates. The global route's estimate put
+  # the clock trunk about 65 ps late at FF and took 4,500 hold buffers that
+  # the routed layout did not need. The placement estimate loses about 5 ps
+  # of FF hold by routing, so the margin is 15 ps.
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 15.0
   detailed_placement
   global_route -end_incremental -congestion_report_file $results/reports/4_route_congestion_repaired.rpt
   estimate_parasitics -global_routing
