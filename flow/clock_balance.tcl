@@ -112,6 +112,18 @@ proc mean_arrival {net} {
   }
   return [expr {$total / $count}]
 }
+proc early_mean {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [lindex [tree_walk $net] 0] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set total [expr {$total + [get_property [sta_pin $iterm] arrival_min_rise]}]
+    incr count
+  }
+  return [list [expr {$total / $count}] $count]
+}
 proc near {inst} {
   lassign [$inst getLocation] x y
   return [list [um $x] [um $y]]
@@ -125,6 +137,17 @@ proc near {inst} {
 # one: a two-fold buffer there took 68 ps, twice its usual step.
 set pad_cells {BUFx2_ASAP7_75t_SL 14.0}
 set branch_pad_cell BUFx6f_ASAP7_75t_SL
+# A branch's loads behind its driver; an SRAM's own buffer stays ahead of
+# the delay.
+proc register_loads {driver} {
+  set loads {}
+  foreach iterm [[[$driver findITerm $::driver_pin($driver)] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![string match clk_sram* [[$iterm getInst] getName]]} {
+      lappend loads [sta_pin $iterm]
+    }
+  }
+  return $loads
+}
 proc pad {where probe target} {
   lassign $where kind object
   set before [{*}$probe]
@@ -145,14 +168,7 @@ proc pad {where probe target} {
       if {$added == 0} {
         set cell $::branch_pad_cell
       }
-      # An SRAM's own buffer stays ahead of the delay.
-      set loads {}
-      foreach iterm [[[$object findITerm $::driver_pin($object)] getNet] getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && ![string match clk_sram* [[$iterm getInst] getName]]} {
-          lappend loads [sta_pin $iterm]
-        }
-      }
-      insert_buffer -buffer_cell $cell -load_pins $loads -location [near $object] \
+      insert_buffer -buffer_cell $cell -load_pins [register_loads $object] -location [near $object] \
         -buffer_name clk_pad -net_name clk_pad
     } else {
       insert_buffer -buffer_cell $cell -load_pins [sta_pin [$object findITerm A]] \
@@ -289,12 +305,53 @@ foreach entry $hung {
   lappend sram_report [format "%-50s %7.1f %7.1f  %d cells" $name [expr {$target / $late_factor}] [expr {$after / $late_factor}] $added]
 }
 
+# Cell delay shrinks from SS to FF and wire delay does not, so branches near
+# the root, with little wire, still come early at FF once balanced at SS.
+# A branch more than 10 ps early at FF takes delay cells while it stays
+# within 10 ps of the registers' mean at SS. The early arrival here is FF's.
+set ss_total 0.0
+set ff_total 0.0
+set registers 0
+foreach driver $branch_drivers {
+  set net [[$driver findITerm $driver_pin($driver)] getNet]
+  lassign [early_mean $net] early count
+  set ss_total [expr {$ss_total + [mean_arrival $net] * $count}]
+  set ff_total [expr {$ff_total + $early * $count}]
+  incr registers $count
+}
+set ss_mean [expr {$ss_total / $registers}]
+set ff_mean [expr {$ff_total / $registers}]
+set trim_step [dict get $pad_cells BUFx2_ASAP7_75t_SL]
+set trim_report {}
+foreach driver $branch_drivers {
+  set added 0
+  while {$added < 8} {
+    set net [[$driver findITerm $driver_pin($driver)] getNet]
+    set early [lindex [early_mean $net] 0]
+    set late [mean_arrival $net]
+    if {$ff_mean - $early < 10.0 || $late - $ss_mean + $trim_step > 10.0 * $late_factor} {
+      break
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [register_loads $driver] -location [near $driver] \
+      -buffer_name clk_pad -net_name clk_pad
+    estimate_parasitics -placement
+    incr added
+  }
+  if {$added} {
+    lappend trim_report [format "%-50s %+7.1f %+7.1f  %d cells" [$driver getName] \
+      [expr {$late - $ss_mean}] [expr {$early - $ff_mean}] $added]
+  }
+}
+
 set out [open $results/reports/3_cts_balance.rpt w]
 puts $out "branch                                    before   after (ps midway at SS)"
 puts $out [join $branch_report \n]
 puts $out ""
 puts $out "SRAM                                               target  arrival (ps midway at SS)"
 puts $out [join $sram_report \n]
+puts $out ""
+puts $out "FF trim                                            SS      FF  (ps from the mean, after)"
+puts $out [join $trim_report \n]
 close $out
 puts [join $branch_report \n]
 puts [join $sram_report \n]
