@@ -224,6 +224,56 @@ and M7 the next (19%), so the grid takes its extra tracks there rather than
 on M6. The drop that counts is sign-off's ``ir`` check on the routed
 layout, with the feed points above.
 
+Decap
+-----
+
+Decap is placed in the detailed routing step of ``route.tcl``, just before
+the router, so that the router sees the cells' M1 and routes around it.
+Decap placed after routing broke the spacing to wires. The router's drop
+analysis of VDD (the timer's default activity, fed at the bumps as in
+``place.tcl``) ranks the gaps in the rows, and ``insert_decap`` fills the
+worst first until 60 pF are placed, with the RVT cells ``DECAPx1`` to
+``DECAPx10``. The kit gives no capacitance for these cells. A ``DECAPxN``
+holds N gate pairs of three fins each, and we take 0.62 fF for a pair (the
+input capacitance of ``INVx1`` at TT), so ``DECAPx10`` gives about 6.2 fF in
+0.32 um2. The capacitances below are estimates on that basis.
+
+At the workload's 37 mW of standard-cell power (181 mW in all, 144 mW of it
+the SRAMs' estimate), the cells switch about 89 pF a cycle, which is the
+power over the square of 0.63 V times 1.05 GHz. The 60 pF are two thirds of
+that. More decap would take most of the free sites, which we keep for the
+fill and for the cells of an ECO round. On the three-engine layout (run
+record "ECO round and decap") the step gives:
+
+==========================  ======================================
+decap cells                 24,959
+area                        3,550 um2
+capacitance                 60.0 pF
+free sites taken            44% (8,108 um2 of fill before, 4,558 after)
+==========================  ======================================
+
+The drop map puts the decap where the switching current is. By the unit
+that owns most of the cells around each decap cell:
+
+==========================  ==============  =======
+unit                        decap, um2      share
+==========================  ==============  =======
+solver engines (three)      1,725           49%
+correlator                  961             27%
+pilot regenerator           417             12%
+ranker                      214             6%
+accumulators                107             3%
+all others                  127             4%
+==========================  ==============  =======
+
+The clock tree gets its share as well. Within 5 um of the root there are 35
+decap cells, 146 to 218 within 5 um of each of the four tap buffers, and
+114 on average around each of the 19 clock gates, where an average
+10 x 10 um square of the core holds 53. Decap draws no static current, so
+sign-off's drop (``ir``) is the same with and without it: 1.33% on VDD and
+1.25% on VSS at 181 mW, against the 3% limit. ``finish.tcl`` then fills
+what is left with the plain filler cells.
+
 Scan
 ----
 
@@ -262,6 +312,25 @@ a line with its place and an ``inverted`` column: 1 when the flop's QN holds
 the complement of the bit shifted in at ``scan_in``. The first flop of a chain
 is inverted, the second not, and so on. A chain of odd length gives the
 complement at ``scan_out``.
+
+ECO round
+---------
+
+``eco.tcl`` runs between the detailed route and the final views, and
+``finish.tcl`` starts from its ``5_eco.odb``. It takes three sessions. The
+first times the routed database at FF alone and notes hold there, because
+with both corners loaded the divided clock can take the slow corner's
+latency up to its divider. The second loads SS and FF, extracts the wires
+and reads the parasitics for each corner, and judges setup, hold, slew,
+capacitance and fanout. Where nothing fails, it passes the database on
+unchanged, which takes about 15 seconds. Otherwise it repairs only what
+fails (``repair_design``, ``repair_timing -setup`` without pin swaps or cell
+moves, ``repair_timing -hold`` to 5 ps), legalizes the new and resized cells
+with every other cell locked, takes the wires off each net whose pins
+changed or that reaches a changed cell, and routes those nets again
+incrementally, on eight threads as the detailed route. The third session
+judges hold at FF alone on the result, and
+``build/pnr/reports/5_eco.rpt`` gets the table of figures before and after.
 
 Checks
 ------

@@ -5,13 +5,14 @@ CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 CLOCK_STAGE ?= 6_final
 
 # the last netlist of the flow is the one that equivalence proves
-EQUIV_NETLIST := $(LAYOUT_NETLIST_DIR)/5_droute.v
+EQUIV_NETLIST := $(LAYOUT_NETLIST_DIR)/5_eco.v
 
-.PHONY: cts route droute final clock-report route-picture
+.PHONY: cts route droute eco final clock-report route-picture
 
 cts: $(PNR_DIR)/3_cts.odb
 route: $(PNR_DIR)/4_route.odb
 droute: $(PNR_DIR)/5_droute.odb
+eco: $(PNR_DIR)/5_eco.odb
 final: $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.v
 
 # The tree is built in one session and balanced in the next, since the
@@ -40,7 +41,19 @@ $(PNR_DIR)/5_droute.odb: $(PNR_DIR)/4_route.odb flow/route.tcl $(LAYOUT_SCRIPTS)
 	test -f $@
 $(PNR_DIR)/5_droute.def: $(PNR_DIR)/5_droute.odb ;
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_droute.odb flow/finish.tcl $(LAYOUT_SCRIPTS)
+# The ECO round judges hold at FF alone before and after, and repairs with
+# both corners loaded. Where nothing fails it passes the database on as it
+# is. Its detailed route is pinned to eight threads as well.
+$(PNR_DIR)/5_eco.odb: private PNR_THREADS = 8
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/5_droute.odb flow/eco.tcl $(LAYOUT_SCRIPTS)
+	rm -f $@ $(PNR_DIR)/reports/5_eco*
+	set -o pipefail; ECO_STEP=hold ECO_STAGE=5_droute $(PNR) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_eco.log
+	set -o pipefail; ECO_STEP=repair $(PNR) flow/eco.tcl 2>&1 | tee -a $(PNR_DIR)/logs/5_eco.log
+	set -o pipefail; ECO_STEP=hold ECO_STAGE=5_eco $(PNR) flow/eco.tcl 2>&1 | tee -a $(PNR_DIR)/logs/5_eco.log
+	test -f $@
+$(PNR_DIR)/5_eco.def: $(PNR_DIR)/5_eco.odb ;
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_eco.odb flow/finish.tcl $(LAYOUT_SCRIPTS)
 	rm -f $@
 	set -o pipefail; $(PNR) flow/finish.tcl 2>&1 | tee $(PNR_DIR)/logs/6_final.log
 	test -f $@

@@ -69,9 +69,14 @@ if {$step eq "global"} {
   # Hold is repaired on placement estimates. The global route's estimate put
   # the clock trunk about 65 ps late at FF and took 4,500 hold buffers that
   # the routed layout did not need. The placement estimate loses about 5 ps
-  # of FF hold by routing, so the margin is 15 ps.
+  # of FF hold by routing, so the margin is 15 ps. ROUTE_HOLD_MARGIN (ps)
+  # changes it, only to build routed databases with misses for the ECO round.
+  set hold_margin 15.0
+  if {[info exists ::env(ROUTE_HOLD_MARGIN)]} {
+    set hold_margin $::env(ROUTE_HOLD_MARGIN)
+  }
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin 15.0
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $results/reports/4_route_congestion_repaired.rpt
   estimate_parasitics -global_routing
@@ -85,6 +90,40 @@ if {$step eq "global"} {
   set ::clock_tree_built 1
   read_sdc $::env(PNR_SDC)
 
+  # Decap goes where the drop map is deepest, before the router, which then
+  # routes around it. Added after routing it broke the spacing to wires. The
+  # capacitance of each cell is that of its gate pairs, 0.62 fF each as an
+  # INVx1 input at TT. M8 and M9 carry no resistance in the platform, which
+  # stops the analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_pdnsim_source_settings -bump_dx 40 -bump_dy 40 -bump_size 16 -bump_interval 2
+  analyze_power_grid -net VDD -source_type BUMPS
+  set decap_cells {
+    DECAPx10_ASAP7_75t_R 6.2
+    DECAPx6_ASAP7_75t_R 3.72
+    DECAPx4_ASAP7_75t_R 2.48
+    DECAPx2_ASAP7_75t_R 1.24
+    DECAPx1_ASAP7_75t_R 0.62
+  }
+  insert_decap -target_cap 60000 -cells $decap_cells -net VDD
+  global_connect
+
+  set decaps 0
+  set decap_area 0.0
+  set decap_cap 0.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $decap_cells [$master getName]]} {
+      incr decaps
+      set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      set decap_cap [expr {$decap_cap + [dict get $decap_cells [$master getName]]}]
+    }
+  }
+  set decap_line [format "decap: %d cells, %.0f um2, %.1f pF" $decaps $decap_area [expr {$decap_cap / 1000.0}]]
+  puts $decap_line
+
   set start [clock seconds]
   detailed_route -output_drc $results/reports/5_droute_drc.rpt -droute_end_iter 64 -verbose 1
   set minutes [expr {([clock seconds] - $start) / 60.0}]
@@ -93,9 +132,12 @@ if {$step eq "global"} {
 
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/5_droute.spef
-  read_spef $results/5_droute.spef
+  foreach corner $corners {
+    read_spef -corner $corner $results/5_droute.spef
+  }
   set summary [list [timing_line "detailed route"]]
   lappend summary [format "detailed route: %.1f minutes on %d threads" $minutes $::env(PNR_THREADS)]
+  lappend summary $decap_line
   timing_report $results/reports/5_droute_timing.rpt "tni after detailed routing: func mode, SS and FF, extracted parasitics"
   puts [join $summary \n]
 }

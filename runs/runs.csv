@@ -18,3 +18,10 @@ droute-e3,2026-12-21,0e6d5c0,3,detailed route,103019,4.3,0,10.0,,0,30918,2026-12
 cts-e3-final,2026-12-21,73b258f,3,clock tree,,8.1,0,10.0,,,30435,2026-12-21-clock-tree.rst
 droute-e3-final,2026-12-21,73b258f,3,detailed route,102948,7.2,0,10.0,46,0,30906,2026-12-21-route.rst
 signoff-full,2026-12-21,3961378,3,sign-off,89336,41.6,0,9.8,0,0,15066,2026-12-21-signoff.rst
+droute-e3-decap,2026-12-21,f1442e6,3,detailed route,102948,7.2,0,10.0,46,0,30906,2026-12-21-eco.rst
+eco-e3,2026-12-21,f1442e6,3,ECO,102948,7.2,0,10.0,46,0,30906,2026-12-21-eco.rst
+droute-e3-hold-off,2026-12-21,f1442e6,3,detailed route,98426,43.8,0,5.5,77,0,30538,2026-12-21-eco.rst
+droute-e3-hold40,2026-12-21,f1442e6,3,detailed route,118826,-23.8,-23.8,14.2,63,0,32182,2026-12-21-eco.rst
+eco-e3-hold40,2026-12-21,f1442e6,3,ECO,118826,4.6,0,14.2,63,0,32182,2026-12-21-eco.rst
+eco-e3-fe29f63,2026-12-21,fe29f63,3,ECO,99044,18.5,0,8.5,83,0,30577,2026-12-21-eco.rst
+eco-e3-d5fb204,2026-12-21,d5fb204,3,ECO,99358,22.5,0,10.2,67,0,30592,2026-12-21-eco.rst
