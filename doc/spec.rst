@@ -620,8 +620,10 @@ from the same trunk net as the gate itself. Its own clock buffer and delay
 cells follow as for the other SRAMs. Delay cells on every branch are SLVT like
 the tree, since RVT steps balanced at SS left the padded branches up to 40 ps
 early at FF. Wire delay does not scale between the corners while cell delay
-does, so branches near the root (the divided clock and the west tap) still
-arrive earliest at FF.
+does, so branches near the root (the divided clock and the west tap) come
+earliest at FF once balanced at SS. The divided clock's branch therefore aims
+27 ps late at SS, and any branch still more than 10 ps early at FF takes
+delay cells while it stays within 10 ps of the registers' mean at SS.
 
 The plan also asked for double width on the trunk, but M6 and M7 have no
 legal width between 0.032 and 0.16 um, so the trunk's rule is double spacing

@@ -222,6 +222,66 @@ The correlator's registers have no path into the engine buffers: its records
 reach them through each engine's own last stage. The layout had 6,767 hold
 buffers after the change (3.64% of cell area) against 7,182 (3.85%).
 
+Final tree
+----------
+
+Two more changes followed, from the run record "Hold buffers by class" and
+from the same grouping of sinks by branch:
+
+* the divided clock's branch aims 27 ps late at SS, which puts its registers
+  about 10 ps late at SS and 10 ps early at FF instead of on time at SS and
+  29 ps early at FF;
+* after the balance, a branch more than 10 ps early at FF (early arrival,
+  both corners loaded) takes delay cells while it stays within 10 ps of the
+  registers' mean at SS. On the current placement that gave one cell to the
+  west tap's free branch and two to the accumulator's west gate copy.
+
+The west branch's one cell took the FF skew from 56.7 to 44.0 ps. The routed
+layout of commit 1c7dbfe (with decap and the ECO round, which changed
+nothing) against the layout before the change:
+
+========================  =========  ========  =========  ========
+figure (ps)               SS before  SS final  FF before  FF final
+========================  =========  ========  =========  ========
+clk registers, mean           327.5     338.7      228.5     244.8
+clk insertion                 349.9     363.4      263.7     271.4
+clk skew (limit 60)            48.5      42.1       68.3      44.0
+ctl_clk registers, mean       323.3     361.5      197.2     235.0
+ctl_clk insertion             325.1     362.9      198.9     236.4
+ctl_clk skew (limit 60)         3.3       2.6        3.4       2.6
+input buffer insertion        320.4     344.8      231.4     253.0
+input buffer offset           -12.1      -3.9        0.9       2.5
+input buffer skew              33.3      36.0       35.9      25.6
+pilot ring insertion          349.9     363.4      248.8     266.6
+pilot ring offset               0.4       7.3        1.7       5.2
+pilot ring skew                44.1      36.8       53.3      39.2
+engine buffers insertion      340.6     331.5      263.7     271.4
+engine buffers offset           5.4      -9.8       29.9      23.9
+engine buffers skew            29.6      37.4       68.3      44.0
+accumulators insertion        321.0     325.6      222.0     236.9
+accumulators offset           -15.0     -14.9      -11.6     -13.1
+accumulators skew              44.1      41.5       33.2      32.9
+ci buffers insertion          325.1     330.0      244.8     257.7
+ci buffers offset              -4.8     -10.5       14.4      11.3
+ci buffers skew                25.3      36.6       49.3      30.3
+========================  =========  ========  =========  ========
+
+Every figure meets its limit at both corners, with 16 ps of margin on the
+FF skew. The engine buffers stand at -9.8 and +23.9 ps, against the planned
+-20 and +20 ps: their path arrives 6 ps after its target at SS with no delay
+cell in it, so the lead at SS is about 80 ps, not 90. The worst hold and setup
+paths at the boundaries on the same layout (``make hold-paths``, ps)::
+
+    ss hold  any -> engine buffers             118.0
+    ss hold  engine buffers -> any              91.5
+    ss setup any -> engine buffers              71.0
+    ss hold  clk -> ctl_clk                     21.8
+    ss setup ctl_clk -> clk                    222.6
+    ff hold  any -> engine buffers              25.9
+    ff hold  engine buffers -> any             120.9
+    ff hold  clk -> ctl_clk                     24.2
+    ff hold  ctl_clk -> clk                     24.2
+
 Repair
 ------
 
