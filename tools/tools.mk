@@ -41,8 +41,6 @@ OPENROAD ?= openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
 # come off both sides, and scan_en is held at 0. Without a named reset no
 # register pairs were found after 15 minutes, and the reference holds x (reads
 # past the end of an array), so an x there may take any value.
-# The clock tree copies some clock gates toward their registers' taps, so the
-# registers behind a copy are paired with those behind the RTL's gate.
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
 equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
@@ -76,9 +74,32 @@ EQUIV_JOB_LINES = \
   "coarse_cells: true" \
   "clock: ['clk']" \
   "control_rule: off" \
-  "cloned_gates: allow" \
   "constants: {scan_en: 0}" \
   "hints: ['in/stages']" \
   "threads: $(EQUIV_THREADS)" \
   "budget_wall_s: $(EQUIV_WALL_S)" \
+  "report_json: report.json"
+
+# equivalence of a routed netlist with the placed one, both of kit cells
+# $(call equivalence_gates,WORK_DIR,PLACED_NETLIST,ROUTED_NETLIST)
+# Registers keep their names through the layout, so they are paired one to
+# one and every pin is compared, scan pins and ports included. A copy of a
+# clock gate made by the clock tree must have the same inputs as its gate.
+EQUIV_GATES_WALL_S ?= 600
+equivalence_gates = rm -rf $(1) && mkdir -p $(1)/in && \
+  cp $(2) $(1)/in/placed.v && cp $(3) $(1)/in/routed.v && \
+  printf '%s\n' $(EQUIV_GATES_JOB_LINES) "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]" \
+    > $(1)/job.yaml && \
+  cd $$(realpath $(1)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; grep -h 'Verdict' eqcheck.log; exit $$status; }
+
+EQUIV_GATES_JOB_LINES = \
+  "input_paths: ['in/placed.v', 'in/routed.v']" \
+  "verilog_design1_top: 'tni'" \
+  "verilog_design2_top: 'tni'" \
+  "registers: paired" \
+  "cloned_gates: allow" \
+  "clock: ['clk']" \
+  "threads: $(EQUIV_THREADS)" \
+  "budget_wall_s: $(EQUIV_GATES_WALL_S)" \
   "report_json: report.json"
