@@ -43,8 +43,10 @@ SHIFT_SDC := constraints/shift.sdc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tni.v
 LAYOUT_NETLIST_DIR := $(BUILD)/layout-netlist
-EQUIV_NETLIST ?= $(LAYOUT_NETLIST_DIR)/2_place.v
+PLACED_NETLIST := $(LAYOUT_NETLIST_DIR)/2_place.v
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
 EQUIV_DIR := $(BUILD)/equiv
+EQUIV_ROUTED_DIR := $(BUILD)/equiv-routed
 EARLY_INPUT ?= $(PNR_DIR)/2_place.def
 
 .DEFAULT_GOAL := all
@@ -60,7 +62,7 @@ include tools/tools.mk
 -include signoff/checks.mk
 -include flow/hold.mk
 
-.PHONY: all synth equiv bumps signoff-bench signoff-early lock clean-synth
+.PHONY: all synth equiv equiv-routed bumps signoff-bench signoff-early lock clean-synth
 
 all: synth
 
@@ -75,9 +77,16 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) design.json
 clean-synth:
 	rm -rf $(SYNTH_DIR)
 
-# equivalence of the last netlist with the RTL
-equiv: $(EQUIV_NETLIST)
-	$(call equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(ENGINES))
+# equivalence, in two steps: the placed, scan-stitched netlist against the
+# RTL, then the last netlist of the flow against the placed one, register by
+# register. The clock tree copies clock gates, and the synthesis stages that
+# guide the proof against the RTL know nothing of the copies, so that proof
+# gave no answer on the routed netlist in 30 minutes.
+equiv: $(PLACED_NETLIST)
+	$(call equivalence,$(EQUIV_DIR),$(PLACED_NETLIST),$(SYNTH_DIR)/stages,$(ENGINES))
+
+equiv-routed: $(PLACED_NETLIST) $(EQUIV_NETLIST)
+	$(call equivalence_gates,$(EQUIV_ROUTED_DIR),$(PLACED_NETLIST),$(EQUIV_NETLIST))
 
 # netlist of a layout stage, written from its DEF
 $(LAYOUT_NETLIST_DIR)/%.v: $(PNR_DIR)/%.def
