@@ -1,16 +1,16 @@
 name,figure,value
-tni,bench_cycles,49431
+tni,bench_cycles,49496
 tni,bench_engines,3
 tni,bench_tile_interval,346
-tni,cell_area_um2,15066.1
+tni,cell_area_um2,14751.6
 tni,core_area_um2,46873.1
 tni,die_area_um2,48875.8
 tni,excepted_endpoints,18
 tni,exceptions,8
-tni,hold_slack_ns,0.009756
+tni,hold_slack_ns,0.00887
 tni,max_delays_ns,10.952
 tni,period_ns,0.952
-tni,power_mw,181.159
-tni,setup_slack_ns,0.04155
+tni,power_mw,181.072
+tni,setup_slack_ns,0.017447
 tni,synth_cells,89336
-tni,wire_length_um,709515
+tni,wire_length_um,695636
