@@ -61,6 +61,7 @@ include tools/tools.mk
 -include flow/route.mk
 -include signoff/checks.mk
 -include flow/hold.mk
+-include flow/handoff.mk
 
 .PHONY: all synth equiv equiv-routed bumps signoff-bench signoff-early lock clean-synth
 

@@ -6,8 +6,10 @@ resource elements on its west edge and sends one packet of ranked C/I values
 per measurement window on its east edge. Software sets it up over AXI4-Lite
 on the north edge. It runs on one clock, ``clk`` at 1.05 GHz (952 ps), which
 enters at the south-west corner, and makes its register bus clock inside.
-Signals route on M1 to M7, and M8 and M9 carry its power mesh, so the top
-level has no tracks over the block and feeds it from micro-bumps on its M9.
+Signals route on M1 to M7, which the LEF obstructs over the whole block, and
+M8 and M9 carry its power straps, which the LEF gives as supply pins. The top
+level routes no signals over the block and feeds it from micro-bumps on its
+M9.
 
 The block holds 22 SRAMs and about 103,000 cells after routing, with three
 solver engines (``CONFIG.ENGINES`` reads 3). A tile of 32 input beats then
@@ -295,8 +297,8 @@ Hand-off views
   empty outlines),
 * the routed netlist and the scan order of the 16 chains,
 * the constraints of each mode (``func`` and ``shift``),
-* the LEF abstract with the pins, the routing obstructions and the M9 supply
-  straps,
+* the LEF abstract with the pins, the obstructions over M1 to M7 and the M8
+  and M9 supply straps as pins,
 * Liberty timing views at SS and FF,
 * the parasitics of the routed block (SPEF),
 * the clock report, with insertion and skew for each clock domain and SRAM
