@@ -17,8 +17,8 @@ takes about 346 cycles on average (bench run ``workload``), and a source that
 sends faster sees backpressure once the input buffer's 16 tiles are full. The
 function and the registers are in the Poggibonsix-TNI specification and the
 Poggibonsix-TNI interface. This document covers what the top level needs to
-place, connect, time and power the block. The block is not signed off yet
-(see "Open items" below).
+place, connect, time and power the block. The README says whether the block
+is signed off, and "Open items" below lists what the block has not checked.
 
 Pins
 ----
@@ -38,7 +38,7 @@ port is modelled as driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF,
 about 25 um of wire.
 
 The table below is printed by ``flow/pin_table.py`` from the placed DEF of the
-layout in the sign-off run ``signoff-full`` (commit 3961378). The pins are
+layout of commit 1c7dbfe (the same as that of commit 3961378). The pins are
 fixed by the floorplan and scan stitching, so the final DEF gives the same
 table. Run ``python3 flow/pin_table.py build/pnr/2_place.def`` to print it
 again, or add ``--bits`` for one row per bit.
@@ -100,20 +100,21 @@ registers:
 ========================================  =========  =========
 figure (ps)                               SS         FF
 ========================================  =========  =========
-``clk`` registers, mean arrival           327.5      228.5
-``clk`` latest arrival, SRAMs included    349.9      263.7
-``clk`` skew, SRAMs included              48.5       68.3
-``ctl_clk`` registers, mean arrival       323.3      197.2
-``ctl_clk`` latest arrival                325.1      198.9
-``ctl_clk`` skew                          3.3        3.4
+``clk`` registers, mean arrival           338.7      244.8
+``clk`` latest arrival, SRAMs included    363.4      271.4
+``clk`` skew, SRAMs included              42.1       44.0
+``ctl_clk`` registers, mean arrival       361.5      235.0
+``ctl_clk`` latest arrival                362.9      236.4
+``ctl_clk`` skew                          2.6        2.6
 ========================================  =========  =========
 
-These come from the clock report of the routed layout, in the run record
-"Clock tree of the three-engine placement" (commit 73b258f), and the sign-off
-run ``signoff-full`` gave the same. The figures that include SRAMs take each
-SRAM's clock pin arrival plus a modelled internal delay (40 ps single-port,
-70 ps two-port), so they are estimates. The FF skew misses its 60 ps limit
-(see "Open items").
+These come from the clock report of the routed layout of commit 1c7dbfe, in
+the run record "Clock tree of the three-engine placement", section "Final
+tree". The figures that include SRAMs take each SRAM's clock pin arrival plus
+a modelled internal delay (40 ps single-port, 70 ps two-port), so they are
+estimates. The ``ctl_clk`` registers sit later than the ``clk`` registers at
+SS and earlier at FF by design, which splits their offset between the
+corners.
 
 Register bus clock and ``ctl_phase``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,17 +245,18 @@ VDD     1.33%        8.4 mV      1.67% (10.5 mV)
 VSS     1.25%        7.9 mV      1.75% (11.0 mV)
 ======  ===========  ==========  ==============================
 
-The drop was measured by the sign-off run ``signoff-full`` (run record "Whole
-sign-off run on the frozen RTL", commit 3961378) at 181 mW, the routed
-netlist's power on the testbench's workload at 952 ps. The SRAMs' 65 mW of
-that is an estimate (4 mW for each 256x128, 3 for each 256x64, 2 for each
-256x32 and 2.5 for each two-port buffer), so the drop is an estimate too.
+The drop was measured by sign-off's ``ir`` check on the layout with its
+decap (run record "ECO round and decap") at 181 mW, the routed netlist's
+power on the testbench's workload at 952 ps. The SRAMs' 144 mW of that rests
+on their Liberty views and an assumed figure for each (4 mW for each
+256x128, 3 for each 256x64, 2 for each 256x32 and 2.5 for each two-port
+buffer), so the drop is an estimate too.
 
 Timing at the ports
 -------------------
 
 The block was closed against these external budgets. Each is counted from the
-mean clock arrival at the block's registers (327.5 ps for ``clk`` and 323.3 ps
+mean clock arrival at the block's registers (338.7 ps for ``clk`` and 361.5 ps
 for ``ctl_clk`` at SS, see "Clocks"), not from the ``clk`` pin.
 
 ==========================  ===========  ==========================  ===========================
@@ -275,7 +277,7 @@ An input's maximum is the time the top level may take from the clock edge to
 the pin, and its minimum of 0 means the block assumes that no input changes
 before the clock reaches its registers. An output's maximum is the time left
 to the top level from the pin to its capturing register. For example, an SoC
-flop that drives ``s_axis_re_tdata`` and is balanced to 327.5 ps at SS may
+flop that drives ``s_axis_re_tdata`` and is balanced to 338.7 ps at SS may
 spend 400 ps on its clock-to-output delay and the wire to the pin, and its
 clock-to-output delay covers the minimum. Hold on the wires between the levels
 is the top level's to close, since the block counted on no delay there.
@@ -284,8 +286,9 @@ The top level's analysis should use the block's numbers as well: 3% of each
 period as setup uncertainty (28.56 ps on ``clk``, 57.12 ps on ``ctl_clk``),
 8 ps for hold, 5% early and late derates on cells and nets, and 10% on the
 SRAMs. In ``shift`` the budgets are 4 ns on each data port, and ``rst_n`` is
-bounded at 10 ns. The sign-off run ``signoff-full`` met setup with +41.6 ps and
-hold with +9.8 ps in both modes at SS, TT and FF. Paths into and out of the
+bounded at 10 ns. The recording run of the sign-off command on the layout of
+commit 1c7dbfe met setup with +17.4 ps and hold with +8.9 ps in both modes at
+SS, TT and FF. Paths into and out of the
 SRAMs use their typical-only view, so their slack is an estimate.
 
 Hand-off views
@@ -307,20 +310,12 @@ Hand-off views
 Open items
 ----------
 
-The block is not signed off. No whole sign-off run has passed yet. The last
-whole run passed all checks but the record of its figures, which a later run
-has written. The pending list in ``signoff/pending`` and the README carry the
-state. The items below concern integration.
+The pending list in ``signoff/pending`` is empty, and the README gives the
+state of sign-off. The items below concern integration.
 
-* The ``clk`` skew at FF is 68.3 ps against a limit of 60 ps. The engine
-  buffers arrive late behind their engines' clock gates (run record "Clock
-  tree of the three-engine placement"). At SS the skew is 48.5 ps.
-* Our equivalence proof of the routed netlist against the RTL gives no
-  answer within its 30 minutes. The placed netlist is proved equal to the
-  RTL, and sign-off proves the routed netlist equal to the synthesized one.
 * The SRAMs are the kit's abstract models. Their timing is a typical view
   only, their clock arrival rests on the 40 and 70 ps internal delay model,
-  and their power of 65 mW is an estimate. Each figure that involves them
+  and their power of 144 mW is an estimate. Each figure that involves them
   (SRAM path slack, the SRAM groups' skew and offsets, power and IR drop) is
   an estimate. They have no layout, so DRC and LVS see them as black boxes.
 * Capture in test mode (``test_mode`` 1, ``scan_en`` 0) is not a timed mode,
