@@ -373,7 +373,12 @@ lappend summary [timing_line "setup repair"]
 report_checks -path_delay min -group_path_count 3 -corner ss -format full_clock_expanded -digits 1 > $results/reports/3_cts_hold_before.rpt
 report_checks -path_delay min -group_path_count 3 -corner ff -format full_clock_expanded -digits 1 >> $results/reports/3_cts_hold_before.rpt
 
+# CTS_HOLD_MARGIN (ps) changes the margin, only to build routed databases
+# with misses for the ECO round.
 set hold_margin 10.0
+if {[info exists ::env(CTS_HOLD_MARGIN)]} {
+  set hold_margin $::env(CTS_HOLD_MARGIN)
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 7
 detailed_placement
 estimate_parasitics -placement
