@@ -97,8 +97,8 @@ router violations                   0           0
 standard cells                      118,826     118,826
 ==================================  ==========  ==========
 
-The hold repair of the round was not shown on a real miss, since none could
-be made this way. It ran once on the normal database from a copy of the
+The hold repair of the round could not be shown on a real miss this way (see
+"A real hold miss" below for one). It ran once on the normal database from a copy of the
 script that took hold under 12 ps at FF as failing and aimed at 15 ps. It
 added 2,252 hold buffers and resized 331 cells, routed 4,989 nets again
 with no violation in 0.2 minutes, and took hold at FF alone from 10.0 to
@@ -131,7 +131,32 @@ up). The round judges hold at FF from the session with FF alone, and
 nothing fails either way. At fe29f63 the clock tree stage's own repair already leaves hold met, so a cut
 margin gave no miss either (-20 ps: hold at FF +3.5 ps after the detailed
 route), and a margin of 40 ps left setup at +4.3 ps. The setup miss above is
-therefore the only real violation the round has mended so far.
+was the first real violation the round mended; a real hold miss follows.
+
+A real hold miss
+----------------
+
+With both hold repairs cut (``CTS_HOLD_MARGIN=-20`` and
+``ROUTE_HOLD_MARGIN=-20``, so that only paths worse than -20 ps were
+mended), the layout of commit 48404e4 came out of the detailed route with
+535 endpoints failing hold at FF. The round mended all of them
+(``build/pnr/reports/5_eco.rpt``)::
+
+    check                                        before        after
+    hold WNS, ps                                   -8.9         13.3
+    hold failing endpoints                            5            0
+    FF setup WNS, ps                              230.9        226.7
+    FF hold WNS, ps (FF alone)                    -16.3          5.0
+    FF hold TNS, ps (FF alone)                  -2473.2          0.0
+    FF hold failing endpoints (FF alone)            535            0
+    standard cells                                96223       100049
+
+    Repaired: hold
+    3826 cells added, 8 resized, 6316 nets routed again
+    router violations after the round: 0
+
+Setup at SS stayed at +47.6 ps. The round aims at 5 ps, so the closing flow
+keeps its own margins of 10 and 15 ps ahead of it.
 
 Not checked
 -----------
@@ -140,8 +165,7 @@ Not checked
   not run on the layout with decap. The route is the same as without it,
   and our own timing equals the run before. Neither did any sign-off group
   run on the layouts of the later flow.
-* The round's hold repair on a real hold miss, and the retry after DRT-1231.
-  The router finds pin access as it routes, DRT-1231 did not occur, and a
-  detailed route that fails stops the stage.
+* The retry after DRT-1231. The router finds pin access as it routes,
+  DRT-1231 did not occur, and a detailed route that fails stops the stage.
 * The equivalence proof of the netlist after the round, which the pending
   list already gives for the routed netlist.
