@@ -38,3 +38,33 @@ The placed, scan-stitched netlist of the same run proved equal to the RTL in
 netlist's own proof stands in the pending list; sign-off's ``equiv`` check
 proves it equal to the synthesized netlist. The changed CI has not been run
 whole yet.
+
+CI with both equivalence steps
+------------------------------
+
+The landing checks ran again on a clean clone of commit 0f2e121, with an
+empty home folder. The flow now includes decap and the ECO round, the routed
+netlist is proved against the placed one after the route, and sign-off's
+layout groups run on six jobs:
+
+===================  ========  =========
+step                 result    seconds
+===================  ========  =========
+signoff-bench        pass      44
+signoff-mutants      pass      425
+synth                pass      16
+floorplan            pass      3
+place                pass      41
+check-floorplan      pass      8
+signoff-early        pass      249
+route                pass      325
+signoff-layout       pass      1,194
+equiv                pass      184
+equiv-routed         pass      6
+===================  ========  =========
+
+All 11 steps passed, in 1,585 seconds (26 minutes) of wall time, within the
+30 minutes we aim at. The layout groups gave the same figures as the
+recording run (setup slack +17.4 ps, hold +8.9 ps, 14,752 um2 of cells).
+The lock check reports nothing to compare in a clone that has no locked
+files beside it; the lock is compared in the release run.
