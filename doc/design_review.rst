@@ -212,24 +212,25 @@ was built, by a reviewer who saw only the requirements and the plan.
        does, so only the SRAM's own buffer (15 to 25 ps) could be gained and
        the 90 ps lead stays out of reach.
      - The copy is SLVT and stands at the SRAM's clock pins, so the trunk
-       carries the clock there. The lead reached about 82 ps at SS.
+       carries the clock there. The lead reached about 80 ps at SS.
      - run record "Clock tree", section "Engine buffers on copies of their
        gates" (four forms compared)
    * - C2
      - high
      - With the engine buffers at +20 ps at FF the skew keeps 1.6 ps of
        margin, and the move to -20 ps at SS can push SS skew over 60 ps.
-     - The branches' delay cells are SLVT, which took the early branches at
-       FF from 39 to 29 ps before the mean. SS skew fell to 42.0 ps.
-     - clock report at SS and FF (``make clock-report``); FF skew 58.6 ps,
-       1.4 ps of margin, is stated in the run record
+     - The branches' delay cells are SLVT, the divided clock aims 27 ps late
+       at SS, and a branch still early at FF takes delay cells within 10 ps
+       at SS. The skew is 42.1 ps at SS and 44.0 ps at FF.
+     - clock report at SS and FF (``make clock-report``), run record "Clock
+       tree", section "Final tree"
    * - C3
      - medium
      - Six copies and their wires load the trunk net, which delays every
        branch behind it and moves ``clk`` against ``ctl_clk``.
      - None beyond measuring it: the registers' mean rose from 327.5 to
-       342.2 ps at SS, insertion stays under 380 ps.
-     - clock report; ``make hold-paths`` (``clk`` to ``ctl_clk`` hold 30.4 ps
+       338.7 ps at SS, insertion stays under 380 ps.
+     - clock report; ``make hold-paths`` (``clk`` to ``ctl_clk`` hold 24.2 ps
        at FF)
    * - C4
      - medium
@@ -272,8 +273,8 @@ was built, by a reviewer who saw only the requirements and the plan.
      - low
      - The plan's ratio of 0.62 to 0.70 between the corners gives +7 to
        +14 ps at FF for a 90 ps lead, not +15 to +20.
-     - The lead stays planned at 90 ps; the reached 82 ps gives -7.9 and
-       +25.2 ps.
+     - The lead stays planned at 90 ps; the reached 80 ps gives -9.8 and
+       +23.9 ps.
      - clock report at SS and FF
    * - C10
      - low
