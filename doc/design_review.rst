@@ -93,14 +93,12 @@ First review
        a hold cell on each single-port input.
      - Lead split between the corners: 52 ps (single-port) and 90 ps
        (two-port) at SS.
-     - clock report and hold-buffer share on the layout of run
-       ``signoff-full`` (run records "Clock tree of the three-engine
-       placement" and "Whole sign-off run on the frozen RTL"): 48.5 ps skew
-       at SS and hold buffers at 3.85% of cell area. The skew at FF missed
-       at 68.3 ps against 60 ps and is still open, listed in the pending list
-       as ``clock-ff-clk-skew``. With the engine buffers on copies of their
-       gates (commit 98b30d1) the routed clock report reads 58.6 ps at FF,
-       which no sign-off run has confirmed yet.
+     - clock report and hold-buffer share in the release run of 1.0 (run
+       records "Clock tree of the three-engine placement" and "Release run
+       of 1.0"): 42.1 ps skew at SS and 44.0 ps at FF, hold buffers at 1.84%
+       of cell area. The layout of run ``signoff-full`` had missed at FF
+       (68.3 ps), which the engine buffers' gate copies and the corner-aware
+       delay cells closed.
    * - R10
      - medium
      - ``s_axil_phase`` took 500 ps while its interface takes 800 ps.
