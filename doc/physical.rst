@@ -293,8 +293,8 @@ flop                  scan twin          note
 After the first global placement, ``scan_stitch`` orders the scan flops by
 place and joins them, SI from the previous flop's QN, SE from ``scan_en``.
 The ``ctl_clk`` flops (``all_registers -clock ctl_clk``) get chains of their
-own, as many as their share of the flops rounded (one, with 474 of 17,444
-flops), and the ``clk`` flops take the other chains. Each group is cut into
+own, as many as their share of the flops rounded but at least one (one,
+with 474 of 17,444 flops), and the ``clk`` flops take the other chains. Each group is cut into
 vertical strips of equal count. A chain runs up the west half of its strip
 and back down the east half, so both its ends are near the south edge. The
 strips are then given ``scan_in[k]`` and ``scan_out[k]`` in the order of the
@@ -312,6 +312,117 @@ a line with its place and an ``inverted`` column: 1 when the flop's QN holds
 the complement of the bit shifted in at ``scan_in``. The first flop of a chain
 is inverted, the second not, and so on. A chain of odd length gives the
 complement at ``scan_out``.
+
+Spare cells
+-----------
+
+From release 1.1 the base layers hold spare cells, so that a functional fix
+found after the top level has frozen the block's base layers can be made in
+metal alone. They are the one kind of cell that serves no function of its
+own: without them such a fix would need new base layers. A fix of a few
+gates and a few registers must be buildable from one or two islands near its
+logic.
+
+Mix
+~~~
+
+Each island holds 20 cells. The mix follows the histogram of the
+synthesized netlist (89,336 cells): inverters (20,256 ``INVx1``), AND-OR
+gates (``AO32``, ``AO21``, ``AO22``: 18,000), two-input NAND, NOR, AND and OR
+(9,700), XOR and XNOR (3,600) and 17,441 ``DFFHQN`` flops, mostly RVT.
+
+===================  =====  ==================================================
+master (RVT)         count  use in a fix
+===================  =====  ==================================================
+``INVx1``            3      inversion, the select of a multiplexer
+``BUFx2``            2      a repeater for a long new net, or a hold delay
+``NAND2x1``          2      AND and OR with an inverter, decode terms
+``NOR2x1``           2      the same
+``AO22x1``           1      a two-input multiplexer with one inverter
+``AOI22x1``          1      the same, inverting
+``OA22x2``           1      OR-AND of two by two inputs
+``OAI22x1``          1      the same, inverting
+``XOR2x2``           1      parity, compare
+``XNOR2x2``          1      the same
+``SDFHx1``           3      a register, which a fix stitches into a chain of
+                            its clock (the master that every functional
+                            register becomes)
+``TIELOx1``          1      drives every spare input of the island
+``TIEHIx1``          1      held free, for an input that a fix ties high
+===================  =====  ==================================================
+
+Three registers an island let a fix that crosses from ``clk`` to
+``ctl_clk`` (an event held for two ``clk`` cycles and a sticky bit, as the
+register file's status bits are built) come from one island.
+
+Amount and spread
+~~~~~~~~~~~~~~~~~
+
+The islands stand on a grid of 13 columns and 7 rows over the core, a pitch
+of 23.6 x 21.9 um, so a point of the core is at most 16.1 um from its grid
+point. A grid point that falls on a macro, a halo, a clock tap site, a soft
+blockage at a channel's mouth or the clock trunk's path (with 1.5 um on each
+side) moves to the nearest place in its grid cell where a box of two rows by
+5.4 um lies wholly on rows and clear of those. A grid cell with no such place
+gets no island. The script reports the largest distance from a
+standard-cell row to the middle of its nearest island, and fails above
+20 um. A first grid of 11 by 6 left a row end under the C/I buffers 21.0 um
+from its island.
+
+Flow
+~~~~
+
+``place.tcl`` keeps each island's box free with a hard placement blockage
+during global placement. After the incremental global placement, once the
+chains are stitched, it takes the blockages off, creates the cells at legal
+sites in the box with ``FIXED`` status, and connects every input (data,
+clock, scan in and scan enable included) to the island's ``TIELOx1``. The
+cells are named ``spare_<island>_<n>`` and the tie nets
+``spare_<island>_lo`` and ``spare_<island>_hi``. Outputs are left unloaded.
+
+The later stages leave them as they are:
+
+* ``FIXED`` cells are never moved by the detailed placer, the tree's
+  legalizer, the ECO round (which locks and unlocks only ``PLACED`` cells),
+  decap or fill.
+* The gates, tie cells and tie nets are ``dont_touch`` from the start, so
+  repair never resizes, buffers or removes them.
+* A register marked ``dont_touch`` stops the tree builder, so the spare
+  registers get the mark only after the clock tree, in ``clock_balance.tcl``.
+  They are never on the tree because their clock pins are on a tie net, and
+  repair does not reach them because their outputs are unloaded.
+* They are created after the chains are stitched, so no unused spare
+  register is in a chain.
+
+Use in a fix
+~~~~~~~~~~~~
+
+A fix takes the nearest free spares of each master from the spare map, moves
+their inputs from the tie net to the nets of its logic, and ties an unused
+input to ``spare_<island>_hi`` or ``spare_<island>_lo``. A spare register's
+clock pin is moved to a leaf net of its clock, one that drives registers
+directly, in the same gate's subtree as the register it stands for (an
+ungated leaf for an ungated register). A clock gate's own output is about
+65 ps earlier than its registers, so it is never used. The register's SE
+moves to ``scan_en``, its SI to the QN of a register of a chain of its clock
+and its QN to the next register's SI. That chain grows by one, and every
+later register of it changes polarity, so the fix writes the scan order
+again. Two registers of one fix go into two different chains, the shortest
+of their clock. A leaf of the tree drives up to about 30 registers. One more
+register and up to 20 um of M2 to M4 add about 4 fF to the leaf, which
+delays its registers by about 2 ps at SS, within the 60 ps skew limit with
+the closed tree's 42 ps. A metal-only fix may add no cell, so the ECO round
+of such a fix repairs nothing by itself: a miss is mended with spare buffers
+and inverters.
+
+Size
+~~~~
+
+The spares are no part of the function. The synthesized cell count and the
+size choice leave them out, and the README, this document and the
+integration notes count them apart (cells, area and share of the core).
+``make handoff`` writes the spare map, a table of every spare's island,
+instance, master, place and tie net, which a fix reads to pick its cells.
 
 ECO round
 ---------

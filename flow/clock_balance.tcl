@@ -28,6 +28,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The spare registers stay off the tree, since their clock pins are tied,
+# and now that it stands they are marked like the other spares.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # the tree's gates, taps and branches
 set clock_gates {}
 foreach inst [$block getInsts] {

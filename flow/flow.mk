@@ -18,7 +18,7 @@ $(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(FLOW
 	set -o pipefail; $(PNR) flow/floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/1_floorplan.log
 	test -f $@
 
-$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan.tcl $(FLOW_SCRIPTS)
+$(PNR_DIR)/2_place.odb: $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_SCRIPTS)
 	rm -f $@
 	set -o pipefail; $(PNR) flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/2_place.log
 	test -f $@

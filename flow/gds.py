@@ -58,7 +58,10 @@ def main(def_path, out_path, tech_path, lef_paths, layout_paths, black_boxes):
         print("gds: no layout for " + " ".join(missing))
         sys.exit(1)
 
-    layout.write(out_path)
+    # No time stamps, so that a rebuild gives the same file.
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(out_path, save)
     print(f"gds: {out_path}, {len(merged)} cell layouts merged")
 
 

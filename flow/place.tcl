@@ -2,10 +2,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 load_stage 1_floorplan
+source $results/clock_taps.tcl
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+
+# spare islands kept free
+spare_reserve
 
 # first placement, for the chain order
 global_placement -timing_driven -density $place_density
@@ -13,6 +18,9 @@ global_placement -timing_driven -density $place_density
 # Chains join neighbouring flops, so the next pass sees their nets too.
 scan_stitch $results/scan_chains.txt
 global_placement -timing_driven -density $place_density -incremental
+
+# Spare cells go in after the chains are stitched, so that none is in a chain.
+spare_place $results/reports/2_place_spares.rpt
 
 # port buffers
 buffer_ports
