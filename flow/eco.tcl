@@ -59,9 +59,14 @@ proc judge {tag} {
     }
     return
   }
+  # The scan enable is held at 0 in func, which hides its nets from the
+  # limits. Sign-off checks their slew all the same, so they are judged with
+  # the enable free.
+  unset_case_analysis [get_ports scan_en]
   record $tag,slew [sta::max_slew_violation_count]
   record $tag,capacitance [sta::max_capacitance_violation_count]
   record $tag,fanout [sta::max_fanout_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
@@ -179,7 +184,9 @@ foreach net [$block getNets] {
 set start [clock seconds]
 global_route -start_incremental
 if {$limits_fail} {
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
 }
 if {$setup_fails} {
   repair_timing -setup -skip_pin_swap -skip_cell_moves -skip_last_gasp

@@ -62,8 +62,13 @@ if {$step eq "global"} {
   # Repair on the routed estimates, then route the changed nets again. Setup
   # came out 15 ps worse after detailed routing than here once, so repair
   # keeps 20 ps in hand.
+  # The scan enable's nets are repaired with the enable free, since the
+  # func constraints hold it at 0 and the repair skips constant nets. One of
+  # them reached 366 ps at sign-off against the 320 ps limit.
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 20.0 -skip_last_gasp
 
   # Hold is repaired on placement estimates. The global route's estimate put
