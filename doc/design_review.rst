@@ -281,3 +281,119 @@ was built, by a reviewer who saw only the requirements and the plan.
        full-size synthesis"), so the measurements are of the block handed
        off.
      - size check of the sign-off run
+
+Spare cell plan review
+----------------------
+
+The plan for spare cells (physical document, section "Spare cells") was
+reviewed once before it was built, by a reviewer who saw only the
+requirements, the plan and the register change of release 1.2 (``STATUS``
+bit ``DROPPED`` and a new ``ID``). The reviewer counted that change at 15
+cells from two islands: two registers, three inverters, a NOR2 and two NAND2
+beside the input buffer, and a register, an inverter, two NOR2, an AOI22,
+an AO22 and an OA22 near the register file. That fits the mix, provided the
+netlist still holds the nets that the change reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - An island moved off its grid point leaves a row end under the C/I
+       buffers 22.3 um from the nearest island on an 11 x 6 grid.
+     - A 13 x 7 grid (pitch 23.6 x 21.9 um). The flow measures the farthest
+       row point and stops above 20 um; it is 17.1 um. The 11 x 6 grid gave
+       21.0 um and stopped.
+     - run record "Spare cells", placement log (``2_place_spares.rpt``)
+   * - P2
+     - high
+     - The floorplan and scan check wants every scan flop on a chain, and
+       the spare registers are on none.
+     - The check lists as spares the registers named ``spare_*`` whose clock,
+       SI and SE are on their own island's tie net, and still fails on any
+       other register missing from a chain.
+     - run record "Spare cells", section "Checks" (both failure cases shown)
+   * - P3
+     - high
+     - A gated spare register hung on a clock gate's own output clocks about
+       65 ps before its neighbours and breaks the 60 ps skew limit.
+     - A used spare register goes on a leaf net of its clock, in the same
+       gate's subtree, never on a gate's output.
+     - physical document, "Use in a fix"; clock report of the release 1.2
+       ECO
+   * - P4
+     - high
+     - The ECO round adds and resizes cells when anything fails, which a
+       metal-only fix must not do.
+     - A metal-only fix runs no repair; a miss is mended with spare buffers
+       and inverters.
+     - release 1.2 ECO (``[frozen]`` with no cell added, moved, resized or
+       removed)
+   * - P5
+     - medium
+     - A used spare register keeps SE on the tie net, so in shift it takes D
+       and breaks its chain.
+     - SE moves to ``scan_en`` with the rest of the register's pins.
+     - physical document, "Use in a fix"; scan shift check of the ECO
+       netlist
+   * - P6
+     - medium
+     - Two new ``clk`` registers in one chain make it two longer than the
+       shortest, and each changes the polarity of every later register.
+     - Two registers go into two different chains, the shortest of their
+       clock, and the fix writes the scan order again.
+     - scan shift check of the ECO netlist
+   * - P7
+     - medium
+     - The proofs do not say how unused spare registers are matched, nor how
+       a used spare meets its RTL register's name.
+     - The RTL proof sees unused spares as logic that reaches no output; the
+       gate-to-gate proof pairs them by name like every other register. A
+       used spare keeps its name, and the fix's proofs compare registers
+       without pairing by name.
+     - ``make equiv`` and ``make equiv-routed`` on the layout with spares;
+       the release 1.2 ECO's proofs
+   * - P8
+     - medium
+     - The timer's unclocked-register check lists the 174 spare clock pins,
+       and 1,044 outputs are unloaded.
+     - Sign-off's ``constrained``, ``structure`` and ``electrical`` checks
+       were run on the layout with spares and pass with no entry for them.
+     - early sign-off on the placed DEF; recording run of release 1.1
+   * - P9
+     - low
+     - One tie-low cell drives 45 pins of a ``dont_touch`` net.
+     - None needed: the tie cells have no capacitance or fanout limit in
+       Liberty and the SDC sets none; the island is 5.4 um wide.
+     - sign-off ``electrical``
+   * - P10
+     - low
+     - An 11 x 6 grid gives 48 islands, 960 cells, under 1% of the cells.
+     - The 13 x 7 grid gives 58 islands, 1,160 cells (1.17% of the placed
+       standard cells).
+     - run record "Spare cells"
+   * - P11
+     - low
+     - Islands could land in the soft blockages at the channel mouths.
+     - The island search treats every blockage, soft ones too, as taken.
+     - ``flow/spares.tcl``; spare picture ``doc/spares.png``
+   * - P12
+     - low
+     - The cell and flop counts differ between sections, and the ``ctl_clk``
+       chain count rounds to zero.
+     - The counts name their netlist; the chain count is rounded but at
+       least one, as the scan script does.
+     - physical document, "Scan" and "Spare cells"
+   * - P13
+     - low
+     - The requirements say that every cell serves the function, and the
+       plan gives no reason for the spares.
+     - The physical document gives the reason (a fix in metal alone after
+       the top level has frozen the base layers).
+     - physical document, "Spare cells"

@@ -459,11 +459,16 @@ unless:
 * every pin is on its edge, the north pins in the west half, and ``clk``
   within 30 um of the south-west corner,
 * 16 chains run from ``scan_in`` to ``scan_out`` (through buffers), hold
-  every scan flop once, keep each to one clock (traced from the flop's clock
-  pin to the divider's gate), differ by at most one flop within a clock, and
-  none ends on the reset synchronizer, and
+  every functional scan flop once, keep each to one clock (traced from the
+  flop's clock pin to the divider's gate), differ by at most one flop within
+  a clock, and none ends on the reset synchronizer,
+* the unused spare registers (``spare_*`` with clock, SI and SE on their
+  island's tie net) are on no chain, and no chained flop has its clock or SE
+  on a tie net, and
 * no routing layer above M7 is set in the flow's scripts.
 
 It was shown to fail on a placed DEF with ``s_axis_re_tdata[0]`` moved to the
 east edge, and on one with an input buffer turned to face the die's edge
-(``runs/2026-12-21-placement-trial.rst``).
+(run record "Placement of the first full-size trial netlist"), and with spares on a DEF where one
+functional flop is cut out of its chain and on one where an unused spare is
+stitched into a chain (run record "Spare cells").

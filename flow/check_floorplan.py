@@ -12,6 +12,7 @@ from collections import defaultdict
 
 FLOW = os.path.dirname(os.path.abspath(__file__))
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+SPARE = re.compile(r"^spare_(\d+)_(\d+)$")
 
 
 def read_settings():
@@ -313,6 +314,19 @@ def check_chains(checker, design, settings):
         return "clk"
 
     scan_flops = {name for name, (master, _) in design.components.items() if master.startswith("SDF")}
+
+    # A spare register with CLK, SI and SE still on its own island's low tie
+    # is unused and stays off the chains. Once a fix moves any of them it
+    # counts as a functional register.
+    spares = set()
+    for inst in scan_flops:
+        match = SPARE.match(inst)
+        tie = "spare_%s_lo" % match.group(1) if match else None
+        if tie and all(pins_of[inst].get(pin) == tie for pin in ("CLK", "SI", "SE")):
+            spares.add(inst)
+    functional = scan_flops - spares
+    ties = {net for net, (inst, pin) in driver.items() if design.components[inst][0].startswith("TIE")}
+
     chained = set()
     lengths = {}
     domains = {}
@@ -348,9 +362,24 @@ def check_chains(checker, design, settings):
         domains[k] = sorted(chain_domains)[0] if chain_domains else "none"
     checker.check(len(lengths) == count and not problems,
                   "%d chains from scan_in to scan_out%s" % (len(lengths), "" if not problems else ": " + "; ".join(problems[:4])))
-    missing = scan_flops - chained
-    checker.check(not missing, "every scan flop on a chain (%d of %d)%s" % (
-        len(chained), len(scan_flops), "" if not missing else ", first missing %s" % unescape(sorted(missing)[0])))
+    missing = functional - chained
+    checker.check(not missing, "every functional scan flop on a chain (%d of %d)%s" % (
+        len(functional & chained), len(functional),
+        "" if not missing else ", first missing %s" % unescape(sorted(missing)[0])))
+    stitched = spares & chained
+    islands = {SPARE.match(inst).group(1) for inst in spares}
+    checker.check(not stitched, "unused spare registers off the chains: %d found in %d islands%s" % (
+        len(spares), len(islands), "" if not stitched else ", %d on a chain, first %s" % (len(stitched), sorted(stitched)[0])))
+
+    # A chained flop with its clock or scan enable on a tie cell never shifts,
+    # as when a spare is stitched in without its clock and scan_en.
+    tied = []
+    for inst in sorted(chained):
+        pins = [pin for pin in ("CLK", "SE") if pins_of[inst].get(pin) in ties]
+        if pins:
+            tied.append("%s (%s)" % (unescape(inst), ", ".join(pins)))
+    checker.check(not tied, "every chained flop has CLK and SE off the tie cells%s" % (
+        "" if not tied else ": %d on a tie, first %s" % (len(tied), tied[0])))
     in_sync = [m for m in chained if fnmatch.fnmatchcase(unescape(m), reset_sync)]
     checker.check(not in_sync, "reset synchronizer off the chains")
     by_domain = defaultdict(list)
@@ -359,7 +388,7 @@ def check_chains(checker, design, settings):
     for domain, values in sorted(by_domain.items()):
         checker.check(max(values) - min(values) <= 1,
                       "%s chains balanced: %d chains of %d to %d flops" % (domain, len(values), min(values), max(values)))
-    ctl_flops = [inst for inst in scan_flops if clock_domain(inst) == "ctl_clk"]
+    ctl_flops = [inst for inst in functional if clock_domain(inst) == "ctl_clk"]
     checker.check("ctl_clk" in by_domain and sum(by_domain["ctl_clk"]) == len(ctl_flops),
                   "ctl_clk flops (%d) on chains of their own" % len(ctl_flops))
     if "clk" in by_domain and "ctl_clk" in by_domain:

@@ -30,7 +30,7 @@ HANDOFF_INPUTS := $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS
 HANDOFF_OPTIMISTIC_PS := 2.0
 HANDOFF_PESSIMISTIC_PS := 28.56
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,tni.gds tni.v tni.def tni_scan_chains.txt tni.lef clock_report.txt) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,tni.gds tni.v tni.def tni_scan_chains.txt tni_spare_map.txt tni.lef clock_report.txt) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tni_$(corner).lib $(HANDOFF_DIR)/tni_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/tni_$(mode)_$(corner).sdc))
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks/lef.txt $(HANDOFF_DIR)/checks/readback.txt \
@@ -65,6 +65,13 @@ $(HANDOFF_DIR)/tni_scan_chains.txt $(HANDOFF_DIR)/tni.def &: $(HANDOFF_ORDER) $(
 	set -o pipefail; python3 flow/handoff/scan_views.py --order $(HANDOFF_ORDER) --netlist $(HANDOFF_NETLIST) \
 	  --def $(HANDOFF_DEF) --chains-out $(HANDOFF_DIR)/tni_scan_chains.txt --def-out $(HANDOFF_DIR)/tni.def \
 	  | tee $(HANDOFF_WORK)/scan_views.log
+
+# spare cells for a metal-only fix, read from the final DEF
+$(HANDOFF_DIR)/tni_spare_map.txt: $(HANDOFF_DEF) flow/handoff/spare_map.py
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	set -o pipefail; python3 flow/handoff/spare_map.py --def $(HANDOFF_DEF) $(addprefix --lef ,$(CELL_LEFS)) --out $@.part \
+	  | tee $(HANDOFF_WORK)/spare_map.log
+	mv $@.part $@
 
 # parasitics, one extraction a corner
 $(HANDOFF_DIR)/tni_%.spef: $(HANDOFF_ODB) flow/handoff/spef.tcl flow/corners.tcl
@@ -176,11 +183,12 @@ $(HANDOFF_WORK)/readback_gds.log: $(HANDOFF_DIR)/tni.gds $(HANDOFF_DIR)/tni.def 
 	mv $@.part $@
 
 $(HANDOFF_DIR)/checks/readback.txt: $(HANDOFF_WORK)/readback_physical.log $(HANDOFF_TIMING_READS) \
-    $(HANDOFF_WORK)/readback_gds.log $(HANDOFF_DIR)/tni_scan_chains.txt flow/handoff/readback.py
+    $(HANDOFF_WORK)/readback_gds.log $(HANDOFF_DIR)/tni_scan_chains.txt $(HANDOFF_DIR)/tni_spare_map.txt flow/handoff/readback.py
 	mkdir -p $(@D)
 	python3 flow/handoff/readback.py --physical $(HANDOFF_WORK)/readback_physical.log \
 	  $(addprefix --timing ,$(HANDOFF_TIMING_READS)) --gds $(HANDOFF_WORK)/readback_gds.log \
-	  --chains $(HANDOFF_DIR)/tni_scan_chains.txt --def $(HANDOFF_DEF) --lef $(HANDOFF_DIR)/tni.lef --out $@.part
+	  --chains $(HANDOFF_DIR)/tni_scan_chains.txt --def $(HANDOFF_DEF) --lef $(HANDOFF_DIR)/tni.lef \
+	  --spares $(HANDOFF_DIR)/tni_spare_map.txt --out $@.part
 	mv $@.part $@
 
 # notes, written last from the views and checks above

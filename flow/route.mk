@@ -7,7 +7,7 @@ CLOCK_STAGE ?= 6_final
 # the last netlist of the flow is the one that equivalence proves
 EQUIV_NETLIST := $(LAYOUT_NETLIST_DIR)/5_eco.v
 
-.PHONY: cts route droute eco final clock-report route-picture
+.PHONY: cts route droute eco final clock-report route-picture spares-picture
 
 cts: $(PNR_DIR)/3_cts.odb
 route: $(PNR_DIR)/4_route.odb
@@ -82,3 +82,14 @@ clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb flow/clock_report.tcl
 # the earlier stages again on its own.
 route-picture: $(PNR_DIR)/6_final.def
 	$(MAKE) --no-print-directory -o $< layout-picture LAYOUT_DEF=$<
+
+# Spare islands marked on the final layout. The marks are the viewer's
+# highlight and labels, which exist only in its window, so it runs with
+# -gui on an offscreen display. The DEF is taken as it stands.
+SPARES_DEF ?= $(PNR_DIR)/6_final.def
+spares-picture: flow/spares_picture.tcl
+	@test -f $(SPARES_DEF) || { echo "spares picture: no $(SPARES_DEF)"; exit 1; }
+	rm -f $(PNR_DIR)/spares_large.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SPARES_DEF) LAYOUT_PNG=$(PNR_DIR)/spares_large.png \
+		$(OPENROAD) -gui flow/spares_picture.tcl
+	convert $(PNR_DIR)/spares_large.png -resize 1000x -colors 32 PNG8:doc/spares.png

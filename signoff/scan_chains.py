@@ -8,7 +8,9 @@ import sys
 CHAINS = 16
 HEADER = re.compile(r"^chain (\d+) clock (\S+) length (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\]$")
 FLOP = re.compile(r"^(\d+) (\d+) (\S+) (\S+) (-?[\d.]+) (-?[\d.]+) ([01])$")
-NETLIST_FLOP = re.compile(r"^\s*(SDF[HL]x\d_ASAP7_75t_(?:R|L|SL))\s+(\S+)\s*\(")
+NETLIST_FLOP = re.compile(r"^\s*(SDF[HL]x\d_ASAP7_75t_(?:R|L|SL))\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+SPARE = re.compile(r"^spare_(\d+)_(\d+)$")
 
 
 def fail(message):
@@ -46,13 +48,23 @@ def read_order(path):
 
 
 def netlist_flops(path):
-    names = set()
+    """Scan flops of the netlist, each with the nets on its pins."""
     with open(path) as handle:
-        for line in handle:
-            match = NETLIST_FLOP.match(line)
-            if match:
-                names.add(match.group(2).lstrip("\\"))
-    return names
+        text = handle.read()
+    flops = {}
+    for _, name, pins in NETLIST_FLOP.findall(text):
+        flops[name.strip().lstrip("\\")] = {pin: net.strip().lstrip("\\") for pin, net in CONNECTION.findall(pins)}
+    return flops
+
+
+def unused_spares(flops):
+    """Spare registers whose CLK, SI and SE are all on their own island's low tie."""
+    spares = {}
+    for name, pins in flops.items():
+        match = SPARE.match(name)
+        if match and all(pins.get(pin) == "spare_%s_lo" % match.group(1) for pin in ("CLK", "SI", "SE")):
+            spares[name] = int(match.group(1))
+    return spares
 
 
 def main():
@@ -65,9 +77,11 @@ def main():
 
     try:
         chains = read_order(args.order)
-        flops = netlist_flops(args.netlist)
+        connections = netlist_flops(args.netlist)
     except OSError as error:
         fail("cannot read %s" % error)
+    spares = unused_spares(connections)
+    flops = set(connections) - set(spares)
     ok = True
 
     def figure(text, passed):
@@ -92,8 +106,21 @@ def main():
         listed.update(name for name, _, _ in members)
     count = sum(len(chains[chain]["flops"]) for chain in chains)
     figure("scan order: %d flops listed, %d distinct (limit: each once)" % (count, len(listed)), count == len(listed))
-    figure("scan order: %d scan flops in the netlist, %d of them listed, %d listed but absent"
-           % (len(flops), len(flops & listed), len(listed - flops)), flops == listed and len(flops) > 0)
+
+    # Unused spares stay off the chains. A spare that a fix has wired up is
+    # counted with the functional flops and must be listed.
+    islands = {}
+    for name, island in spares.items():
+        islands.setdefault(island, []).append(name)
+    for island, names in sorted(islands.items()):
+        print("scan order: spare island %2d: %s unused, on no chain" % (island, " ".join(sorted(names))))
+    figure("scan order: %d unused spare registers in %d islands, %d of them listed"
+           % (len(spares), len(islands), len(listed & set(spares))), not listed & set(spares))
+    missing = sorted(flops - listed)
+    figure("scan order: %d functional scan flops in the netlist, %d of them listed, %d listed but absent%s"
+           % (len(flops), len(flops & listed), len(listed - flops - set(spares)),
+              ", first missing %s" % missing[0] if missing else ""),
+           flops == listed and len(flops) > 0)
 
     lengths = [len(chains[chain]["flops"]) for chain in range(CHAINS)]
     inverts = [chains[chain]["flops"][-1][2] if chains[chain]["flops"] else 0 for chain in range(CHAINS)]

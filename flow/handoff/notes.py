@@ -62,6 +62,8 @@ def main():
     straps = dict(re.findall(r"^lef check: (VDD|VSS) straps (.*)$", lef_check, re.M))
     chains = re.findall(r"^chain (\d+) clock (\S+) length (\d+) from \S+ to \S+ scan_out (\w+)$",
                         read(view("tni_scan_chains.txt")), re.M)
+    spare_rows = [line.split() for line in read(view("tni_spare_map.txt")).splitlines()
+                  if line.strip() and not line.startswith("#")]
     clock_text = read(view("clock_report.txt"))
     misses = re.findall(r"^miss: (\S+) ([\d.]+) ps against ([\d.]+) ps, (.*)$", clock_text, re.M)
     readback = read(view("checks/readback.txt"))
@@ -106,6 +108,7 @@ def main():
         ("``tni.def``", "the final DEF with a SCANCHAINS section for the 16 chains"),
         ("``tni.v``", "routed netlist without fill and tap cells"),
         ("``tni_scan_chains.txt``", "scan order, one flop a line, with each flop's polarity"),
+        ("``tni_spare_map.txt``", "every spare cell with its island, place, pin nets and whether it is unused"),
         ("``tni_func_ss.sdc`` and 3 more", "constraints of each mode (func, shift) at SS and FF, budgets as numbers"),
         ("``tni_ss.lib``, ``tni_ff.lib``", "timing models in func mode at SS and FF"),
         ("``tni_ss.spef``, ``tni_ff.spef``", "parasitics of the routed block"),
@@ -219,6 +222,32 @@ def main():
         "",
     ]
 
+    out += ["Spare cells", "-----------", ""]
+    islands = sorted({row[0] for row in spare_rows}, key=int)
+    masters = {}
+    for row in spare_rows:
+        masters[row[2]] = masters.get(row[2], 0) + 1
+    used = [row[1] for row in spare_rows if row[6] == "used"]
+    out += [
+        "The block holds %d islands of spare cells (%s cells) for a later metal-only fix. Each cell is"
+        % (len(islands), "{:,}".format(len(spare_rows))),
+        "``FIXED`` and named ``spare_<island>_<n>``. Every input of an unused cell is on ``spare_<island>_lo``,",
+        "which the island's ``TIELOx1`` drives, and the island's ``TIEHIx1`` drives ``spare_<island>_hi`` for",
+        "an input that a fix ties high. ``tni_spare_map.txt`` gives each cell's island, master, lower left",
+        "corner and orientation, the net on each pin, and whether it is unused. Of the %s cells, %s are"
+        % ("{:,}".format(len(spare_rows)), "{:,}".format(len(spare_rows) - len(used))),
+        "unused.",
+        "",
+    ]
+    out += table(("master", "cells", "an island"),
+                 [(master, count, "%g" % (count / len(islands))) for master, count in sorted(masters.items())]) + [""]
+    out += [
+        "The unused spare registers are on no scan chain. A fix that uses one clocks it from the nearest",
+        "leaf of its clock, connects its SE to ``scan_en`` and stitches it into a chain of that clock, and",
+        "that chain then grows by one flop.",
+        "",
+    ]
+
     out += ["Clock report", "------------", ""]
     out += [
         "``clock_report.txt`` gives insertion and skew for ``clk`` and ``ctl_clk`` and for each SRAM group",
@@ -249,7 +278,9 @@ def main():
         "models in OpenROAD, the netlist with each corner's SPEF and each mode's constraints in OpenROAD,",
         "and the GDS in KLayout. ``checks/lef.txt`` holds every pin's name, direction, layer and place in",
         "the LEF against the final DEF, and the same check refusing a copy with ``ctl_phase`` moved by",
-        "0.216 um. ``checks/liberty_ss.txt`` and ``checks/liberty_ff.txt`` hold the model comparison.",
+        "0.216 um. The read-back also holds the spare map against the spares of the DEF as OpenROAD",
+        "reads it, cell by cell and in counts by master and by island.",
+        "``checks/liberty_ss.txt`` and ``checks/liberty_ff.txt`` hold the model comparison.",
         "",
         "Not checked here: DRC and LVS of the GDS, which sign-off runs, and the views in a flat run of a",
         "top level that holds the block.",

@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+from collections import Counter
 
 
 def read(path):
@@ -33,6 +34,29 @@ def unexpected_warnings(text):
             if not any(code in line for code in KNOWN_WARNINGS)]
 
 
+# DEF orientation of each orientation name of the database
+ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MX": "FS", "MXR90": "FW", "MYR90": "FE"}
+MAP_ROW = re.compile(r"^\s*(\d+)\s+(spare_(\d+)_\d+)\s+(\S+)\s+(-?\d+\.\d{3})\s+(-?\d+\.\d{3})\s+(N|S|E|W|FN|FS|FE|FW)"
+                     r"\s+(unused|used)\s+(\S+)\s+(\S+)$")
+
+
+def spare_map(path):
+    """Rows of the spare map by instance, and the rows that do not parse."""
+    rows = {}
+    unreadable = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            found = MAP_ROW.match(line)
+            if not found or found.group(1) != found.group(3) or found.group(2) in rows:
+                unreadable.append(line.strip())
+                continue
+            island, name, _, master, x, y, orient = found.groups()[:7]
+            rows[name] = (int(island), master, x, y, orient)
+    return rows, unreadable
+
+
 def lef_pins(path):
     with open(path) as handle:
         return set(re.findall(r"^  PIN (\S+)$", handle.read(), re.M))
@@ -55,6 +79,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--spares", required=True, help="the spare map")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -90,6 +115,33 @@ def main():
         want = (entry["clock"], entry["length"], entry["flops"][0], entry["flops"][-1])
         note("DEF %s: partition %s, %d flops, first and last as the scan order" % (name, entry["clock"], entry["length"]),
              found.get(name) == want)
+    # spare map against the spares that the DEF read gave
+    placed = {}
+    for match in re.finditer(r"^readback: spare (\S+) (\S+) (\S+) (\S+) (\S+) (\S+)$", text, re.M):
+        name, master, x, y, orient, status = match.groups()
+        island = int(re.match(r"^spare_(\d+)_\d+$", name).group(1))
+        placed[name] = (island, master, x, y, ORIENTS.get(orient, orient), status)
+    listed, unreadable = spare_map(args.spares)
+    note("spare map rows read: %d, unreadable: %d" % (len(listed), len(unreadable)), bool(listed) and not unreadable)
+    lines.extend("    %s" % row[:100] for row in unreadable[:5])
+    absent = sorted(set(placed) - set(listed))
+    extra = sorted(set(listed) - set(placed))
+    note("DEF spares %d, in the map %d, missing from the map %d, not in the DEF %d%s"
+         % (len(placed), len(listed), len(absent), len(extra), "".join(", first %s" % names[0] for names in (absent, extra) if names)),
+         bool(placed) and not absent and not extra)
+    for index, kind in ((1, "master"), (0, "island")):
+        from_def = Counter(entry[index] for entry in placed.values())
+        from_map = Counter(entry[index] for entry in listed.values())
+        differ = sorted(str(key) for key in set(from_def) | set(from_map) if from_def[key] != from_map[key])
+        note("spare counts by %s: %d %ss, as the DEF%s" % (kind, len(from_def), kind, "" if not differ else ", differ at %s" % differ[:3]),
+             bool(from_def) and not differ)
+    moved = sorted(name for name in set(placed) & set(listed) if placed[name][:5] != listed[name])
+    note("spare places and orientations as the DEF%s" % ("" if not moved else ": %d differ, first %s" % (len(moved), moved[0])),
+         not moved)
+    # The database reads a DEF FIXED cell as FIRM.
+    loose = sorted(name for name, entry in placed.items() if entry[5] != "FIRM")
+    note("every spare FIXED%s" % ("" if not loose else ": %d not, first %s" % (len(loose), loose[0])), bool(placed) and not loose)
+
     # The timer lists each bus as a pin beside its bits.
     signal = lef_pins(args.lef) - {"VDD", "VSS"}
     buses = {re.sub(r"\[\d+\]$", "", name) for name in signal if name.endswith("]")}

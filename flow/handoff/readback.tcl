@@ -38,6 +38,16 @@ if {$::env(HANDOFF_READ) eq "physical"} {
       [lindex $flops 0] [lindex $flops end]"
   }
 
+  # spare cells, for the spare map
+  set um [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_\d+$} [$inst getName]]} {
+      set box [$inst getBBox]
+      puts [format "readback: spare %s %s %.3f %.3f %s %s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {[$box xMin] / double($um)}] [expr {[$box yMin] / double($um)}] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+
   # timing models
   foreach corner {ss ff} {
     read_liberty $views/tni_$corner.lib
