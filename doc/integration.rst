@@ -11,8 +11,10 @@ M8 and M9 carry its power straps, which the LEF gives as supply pins. The top
 level routes no signals over the block and feeds it from micro-bumps on its
 M9.
 
-The block holds 22 SRAMs and about 103,000 cells after routing, with three
-solver engines (``CONFIG.ENGINES`` reads 3). A tile of 32 input beats then
+The block holds 22 SRAMs and about 103,000 cells after routing, taps
+included, with three solver engines (``CONFIG.ENGINES`` reads 3). The 1,160
+spare cells of release 1.1 are counted apart, since they serve no function
+until a fix in metal uses them. A tile of 32 input beats then
 takes about 346 cycles on average (bench run ``workload``), and a source that
 sends faster sees backpressure once the input buffer's 16 tiles are full. The
 function and the registers are in the Poggibonsix-TNI specification and the
@@ -38,10 +40,10 @@ port is modelled as driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF,
 about 25 um of wire.
 
 The table below is printed by ``flow/pin_table.py`` from the placed DEF of the
-layout of commit 1c7dbfe (the same as that of commit 3961378). The pins are
-fixed by the floorplan and scan stitching, so the final DEF gives the same
-table. Run ``python3 flow/pin_table.py build/pnr/2_place.def`` to print it
-again, or add ``--bits`` for one row per bit.
+layout of release 1.1, built from commit fdf37ca. The pins are fixed by the
+floorplan and scan stitching, so the final DEF gives the same table. Run
+``python3 flow/pin_table.py build/pnr/2_place.def`` to print it again, or add
+``--bits`` for one row per bit.
 
 ==========================  ===  =====  =====  ==================  ====================  ===================  =====================  ====
 port                        dir  edge   layer  place, um           budget, func          budget, shift        driver                 load
@@ -74,8 +76,8 @@ port                        dir  edge   layer  place, um           budget, func 
 ``m_axis_res_tready``       in   east   M4     y 29.00             500 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
 ``m_axis_res_tlast``        out  east   M4     y 29.10             500 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
 ``clk``                     in   south  M5     x 4.14              clock, 952 ps period  clock, 10 ns period  ``BUFx2_ASAP7_75t_R``  5 fF
-``scan_in[15:0]``           in   south  M5     x 13.84 to 296.03   400 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
-``scan_out[15:0]``          out  south  M5     x 16.38 to 300.88   400 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``scan_in[15:0]``           in   south  M5     x 12.88 to 287.96   400 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
+``scan_out[15:0]``          out  south  M5     x 17.44 to 296.22   400 ps                4 ns                 ``BUFx2_ASAP7_75t_R``  5 fF
 ``test_mode``               in   south  M5     x 32.75             held at 0             held at 1            ``BUFx2_ASAP7_75t_R``  5 fF
 ``scan_en``                 in   south  M5     x 32.84             held at 0             held at 1            ``BUFx2_ASAP7_75t_R``  5 fF
 ``rst_n``                   in   south  M5     x 32.94             max 952 ps            max 10 ns            ``BUFx2_ASAP7_75t_R``  5 fF
@@ -305,7 +307,59 @@ Hand-off views
 * Liberty timing views at SS and FF,
 * the parasitics of the routed block (SPEF),
 * the clock report, with insertion and skew for each clock domain and SRAM
-  group at SS and FF.
+  group at SS and FF,
+* the spare map, with each spare cell's island, instance, master, place and
+  pin nets, and whether a fix has used it.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 puts spare cells into the base layers, so that a functional fix
+found after the top level has frozen them can be made in metal alone. The
+function, the registers, the port budgets and the LEF outline (310.50 x
+157.41 um) are those of release 1.0. Every pin but the scan pins is where it
+was. The changes that the top level sees are these:
+
+* ``scan_in[15:0]`` and ``scan_out[15:0]`` moved along the south edge. Each
+  pin follows the first or last flop of its chain, and the placement around
+  the spare islands moved the chains' ends. The table under "Pins" gives the
+  new spans, and the LEF gives each bit's place.
+* The scan order is new. The chains keep their lengths (1,131 or 1,132
+  flops, and 474 on ``ctl_clk`` in chain 4), but 4,630 of the 17,444 flops
+  went to another chain and nearly all changed their place in it, so test
+  patterns must be made from the scan order of release 1.1.
+* The block holds 1,160 spare cells in 58 islands of 20 (156.4 um2, 0.33% of
+  the core, 1.16% of the 100,382 standard cells after routing). They are not
+  in the cell count of the first section. Their inputs are on tie cells and
+  their outputs are unloaded. The 174 spare registers have their clock pins
+  tied and are on no chain.
+* The hand-off adds the spare map (``tni_spare_map.txt``). A fix reads it to
+  pick the spares nearest its logic.
+
+The clock tree was built again with the spares in place. Its arrivals moved
+by a few picoseconds, which a top level that balances its flops against the
+block should take up:
+
+========================================  ===============  ===============
+figure (ps)                               1.0, SS / FF     1.1, SS / FF
+========================================  ===============  ===============
+``clk`` registers, mean arrival           338.7 / 244.8    342.5 / 246.9
+``clk`` latest arrival, SRAMs included    363.4 / 271.4    365.3 / 274.6
+``clk`` skew, SRAMs included              42.1 / 44.0      44.3 / 53.7
+``ctl_clk`` registers, mean arrival       361.5 / 235.0    357.3 / 230.9
+``ctl_clk`` latest arrival                362.9 / 236.4    358.5 / 232.1
+``ctl_clk`` skew                          2.6 / 2.6        2.6 / 2.5
+========================================  ===============  ===============
+
+The figures of 1.1 come from the clock report of the layout with spares of
+commit aee3a8c (run record "Spare cells"). Commit fdf37ca changed only the
+route of the scan enable's nets and kept that clock tree. The tables under
+"Clocks" and "Timing at the ports" still give the figures of release 1.0.
+
+The recording run of the sign-off command on the layout of commit fdf37ca
+met setup with +46.9 ps and hold with +6.5 ps in both modes at SS, TT and
+FF. The static drop stayed at 1.33% on VDD and 1.25% on VSS, at 181.3 mW, so
+the shares under "Power" still hold.
 
 Open items
 ----------

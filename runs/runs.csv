@@ -27,3 +27,6 @@ eco-e3-fe29f63,2026-12-21,fe29f63,3,ECO,99044,18.5,0,8.5,83,0,30577,2026-12-21-e
 eco-e3-d5fb204,2026-12-21,d5fb204,3,ECO,99358,22.5,0,10.2,67,0,30592,2026-12-21-eco.rst
 eco-e3-holdcut,2026-12-21,48404e4,3,ECO,100049,47.6,0,5.0,,0,,2026-12-21-eco.rst
 release-1.0,2026-12-21,fec4ef9,3,sign-off,89336,17.4,0,8.9,0,0,14752,2026-12-21-release.rst
+place-spares-11x6,2026-12-21,aee3a8c,3,placement,89336,,,,,,,2026-12-21-spares.rst
+signoff-spares-first,2026-12-21,aee3a8c,3,sign-off,89336,,,,,,14894,2026-12-21-spares.rst
+record-1.1,2026-12-21,fdf37ca,3,sign-off,89336,46.9,0,6.5,,0,14899,2026-12-21-spares.rst

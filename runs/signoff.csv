@@ -2,17 +2,17 @@ name,figure,value
 tni,bench_cycles,49496
 tni,bench_engines,3
 tni,bench_tile_interval,346
-tni,cell_area_um2,14751.6
+tni,cell_area_um2,14899.2
 tni,core_area_um2,46873.1
 tni,die_area_um2,48875.8
 tni,engine_cycles_per_tile,1038
 tni,excepted_endpoints,18
 tni,exceptions,8
-tni,hold_slack_ns,0.00887
+tni,hold_slack_ns,0.006533
 tni,max_delays_ns,10.952
 tni,period_ns,0.952
-tni,power_mw,181.072
-tni,setup_slack_ns,0.017447
+tni,power_mw,181.256
+tni,setup_slack_ns,0.04686
 tni,synth_cells,89336
 tni,timed_endpoints,74254
-tni,wire_length_um,695636
+tni,wire_length_um,691995
