@@ -62,6 +62,7 @@ include tools/tools.mk
 -include signoff/checks.mk
 -include flow/hold.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 .PHONY: all synth equiv equiv-routed bumps signoff-bench signoff-early lock clean-synth
 

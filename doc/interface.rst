@@ -72,7 +72,7 @@ a window (the input is seeking, or the previous window is complete) and the
 window queue is full. A tile's slot is taken by its first beat, so the beats
 of the tile that fills the buffer are still accepted. ``tready`` may be high
 with ``tvalid`` low. Beats dropped while seeking are taken (``tready`` high) and
-discarded.
+discarded, and each sets ``STATUS.DROPPED``.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -105,10 +105,10 @@ Registers
 ==========  ================  ======  =======================================================================
 address     name              access  fields
 ==========  ================  ======  =======================================================================
-0x000       ``ID``            RO      ``[31:0]`` 0x544E4901
+0x000       ``ID``            RO      ``[31:0]`` 0x544E4902
 0x004       ``CTRL``          WO      ``[0] COMMIT``, ``[1] SOFT_RESET``: write 1 to act; reads as 0
-0x008       ``STATUS``        RW1C    ``[0] FRAMING``, ``[1] ABORTED`` (sticky, write 1 to clear);
-                                      ``[8] QUEUE_FULL``, ``[9] RESETTING`` (read only)
+0x008       ``STATUS``        RW1C    ``[0] FRAMING``, ``[1] ABORTED``, ``[2] DROPPED`` (sticky, write 1
+                                      to clear); ``[8] QUEUE_FULL``, ``[9] RESETTING`` (read only)
 0x00C       ``CONFIG``        RO      ``[3:0] ENGINES``
 0x010       ``WINDOW_TILES``  RW      ``[8:0]`` tiles a window, 1 to 256; 0 and values above 256 act as 256
 0x014       ``DELTA``         RW      ``[14:0]`` diagonal loading D (A = G + D/64 I); values above 24,576
@@ -130,11 +130,23 @@ set resets to the RW registers' reset values as they act, so a window started
 without any commit uses them (``WINDOW_TILES`` and ``PILOTS.COUNT`` of 0 act
 as 256).
 
+``STATUS.DROPPED`` is set by every beat that the input takes and discards.
+That is each beat taken while the input seeks after a hard or soft reset, and
+the beat without ``tuser`` that follows a complete window, which sets
+``STATUS.FRAMING`` as well and starts a new search. A beat that belongs to a
+window never sets it, even one with a misplaced ``tuser`` or ``tlast``. Like
+``FRAMING``, it is cleared only by a hard reset or by writing 1 to it with
+``wstrb[0]`` set. A soft reset keeps it.
+
 ``STATUS.QUEUE_FULL`` reads 1 while all four window queue entries are in use.
 ``STATUS.RESETTING`` reads 1 from a ``SOFT_RESET`` write until the ``clk``
 domain, the output included, has left its soft reset. A soft reset that sends
 an abort beat sets ``STATUS.ABORTED`` no later than ``RESETTING`` clears, so
 one read never shows both clear after such a reset.
+
+This map is register revision 2. Revision 1, the design as first released,
+differs in two places only: ``ID`` reads 0x544E4901, and ``STATUS[2]`` reads
+0 and ignores writes.
 
 Where requests meet
 -------------------
@@ -147,8 +159,9 @@ register writes and ``CTRL.COMMIT``            ordered by the bus; a commit take
 ``CTRL.COMMIT`` and a tuser beat on one edge   the window takes the previous committed set
 ``COMMIT`` and ``SOFT_RESET`` in one write     both act; the committed set is updated, the clk domain resets
 write and read of one register on one edge     the read returns the old value
-``STATUS`` event and write-1-to-clear on one   the bit stays set
-edge
+``STATUS`` event and its clear on one edge     the event wins and the bit stays set. A dropped beat whose
+                                               event reaches the edge of a write of 1 to ``DROPPED`` leaves
+                                               it set
 input writer and correlator on one bank pair   the writer wins; the correlator waits a cycle
 regenerator and correlator on one pilot SRAM   the correlator wins; the regenerator waits a cycle
 correlator record and engine result writes     the engine wins; the record's last stage holds its word

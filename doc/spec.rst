@@ -193,9 +193,10 @@ boundaries follow the beat count, not ``tlast``.
 * *Seeking.* After a hard or soft reset the input drops beats (accepting and
   discarding them) until a beat with ``tuser``. That beat starts a window. A
   stream that resumes mid-tile therefore cannot shift the tile boundaries.
+  Every dropped beat sets ``STATUS.DROPPED``.
 * *Missing tuser.* When a window has received all its tiles and the next beat
   lacks ``tuser``, ``STATUS.FRAMING`` is set and the input goes back to
-  seeking, dropping that beat.
+  seeking, dropping that beat (which sets ``STATUS.DROPPED`` too).
 * *Early tuser.* A ``tuser`` on a beat that is not a window's first beat sets
   ``STATUS.FRAMING`` and is otherwise ignored: the beat belongs to the current
   window, which keeps its length. The next window starts at the first
@@ -206,6 +207,13 @@ boundaries follow the beat count, not ``tlast``.
 A window that is framed wrongly still passes through every unit and is
 reported, so the stream of results keeps its structure. Its values are not
 meaningful, and ``STATUS.FRAMING`` tells software so.
+
+``STATUS.DROPPED`` tells software that beats were lost between windows. Only
+a beat outside a window sets it, never one that a window stores, however it
+is framed. Seeking after a reset raises no framing fault, so ``DROPPED`` is
+the only sign of a stream that was joined mid-window. For example, if a
+stream resumes after a soft reset 13 beats before its next ``tuser``, those
+13 beats are dropped and only ``DROPPED`` is set.
 
 Correlator and Gram
 -------------------
@@ -512,6 +520,14 @@ and 32-bit data. The map and field resets are in the interface document.
 Every ``clk``-domain event that sets a ``STATUS`` bit is held for two ``clk``
 cycles, so the next ``ctl_clk`` edge sees it.
 
+This specification describes register revision 2, which adds
+``STATUS.DROPPED``. Revision 1 is the design as first released, and it stays
+in the frozen RTL so that its layout can be rebuilt. Revision 2 reaches the
+silicon as a metal-only ECO from spare cells on that layout, so its logic is
+small: the drop event is held in two ``clk`` flops like ``framing_event``,
+and ``DROPPED`` is one more flop on ``ctl_clk``. The interface document's
+section "Registers" gives the two places where revision 1 differs.
+
 Unit boundaries
 ---------------
 
@@ -550,6 +566,7 @@ signals                                protocol
                                        C/I reads as for the accumulator.
 ``soft_active``                        High during the 4 soft reset cycles.
 ``framing_event``, ``aborted_event``   Held for two ``clk`` cycles, so the next ``ctl_clk`` edge sees them.
+``dropped_event``                      A dropped input beat, held like ``framing_event``.
 ``soft_reset_req``                     One ``ctl_clk`` cycle from the register file.
 =====================================  ======================================================================
 

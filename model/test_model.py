@@ -500,6 +500,67 @@ def test_framing_rules():
     assert block.framing and len(block.output) == 24
 
 
+def test_dropped_rules():
+    rng = np.random.default_rng(45)
+    status = tm.REGISTER_ADDRESS["STATUS"]
+    block = tm.Block()
+    block.run(CELL_WRITES + ["W 010 00000001", "W 004 00000001"] + tile_lines(rng, True))
+    assert len(block.output) == 11 and block.read(status) == 0
+
+    # missing tuser: the beat is dropped and both bits are set
+    block.run(tile_lines(rng, False)[:1])
+    assert block.read(status) == tm.STATUS_FRAMING | tm.STATUS_DROPPED
+    block.run(["W 008 00000001"])
+    assert block.read(status) == tm.STATUS_DROPPED
+
+    # only a 1 in bit 2 clears it
+    block.run(["W 008 00000000", "W 008 FFFFFFFB"])
+    assert block.read(status) == tm.STATUS_DROPPED
+    block.run(["W 008 00000004"])
+    assert block.read(status) == 0
+
+    # beats dropped while seeking set DROPPED alone
+    block.run(tile_lines(rng, False)[:3])
+    assert block.read(status) == tm.STATUS_DROPPED
+    block.run(["W 008 00000004"])
+
+    # framing faults inside a window drop nothing
+    window = tile_lines(rng, True) + tile_lines(rng, True)
+    window[40] = window[40][:2] + "1" + window[40][3:]
+    window[5] = window[5][:4] + "1" + window[5][5:]
+    block.run(["W 010 00000002", "W 004 00000001"] + window)
+    assert block.read(status) == tm.STATUS_FRAMING and len(block.output) == 11 + 12
+
+
+def test_dropped_while_seeking_after_reset():
+    rng = np.random.default_rng(46)
+    block = tm.Block()
+    block.run(CELL_WRITES + ["W 010 00000001", "W 004 00000001"] + tile_lines(rng, False)[19:])
+    assert block.seeking and not block.framing and block.dropped
+    block.run(["W 008 00000004"] + tile_lines(rng, True))
+    assert not block.dropped and len(block.output) == 11
+
+
+def test_revision_1_registers():
+    rng = np.random.default_rng(47)
+    lines = (CELL_WRITES + ["W 010 00000001", "W 004 00000001"] + tile_lines(rng, False)[:5]
+             + tile_lines(rng, True) + tile_lines(rng, False)[:1])
+    first = tm.Block(revision=1)
+    second = tm.Block(revision=2)
+    assert first.run(lines) == second.run(lines) == tm.run_stream(lines, revision=1)
+    assert first.read(tm.REGISTER_ADDRESS["ID"]) == 0x544E4901
+    assert second.read(tm.REGISTER_ADDRESS["ID"]) == 0x544E4902
+    assert first.read(tm.REGISTER_ADDRESS["STATUS"]) == tm.STATUS_FRAMING
+    assert second.read(tm.REGISTER_ADDRESS["STATUS"]) == tm.STATUS_FRAMING | tm.STATUS_DROPPED
+    assert tm.Block().revision == 2
+    try:
+        tm.Block(revision=3)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("revision 3 accepted")
+
+
 def test_commit_after_tuser_applies_to_next_window():
     rng = np.random.default_rng(44)
     first = tile_lines(rng, True)

@@ -257,6 +257,13 @@ SETTINGS_MASK = {
 }
 SETTINGS_MASK.update({"CELL%d" % k: 0x3FF for k in range(CELLS)})
 
+# Revision 2 adds STATUS.DROPPED. Revision 1 is the frozen RTL in rtl/, whose
+# STATUS bit 2 reads 0.
+REVISION = 2
+ID_VALUE = {1: 0x544E4901, 2: 0x544E4902}
+STATUS_FRAMING = 1 << 0
+STATUS_DROPPED = 1 << 2
+
 
 def reset_registers():
     return {name: 0 for name in SETTINGS_MASK}
@@ -525,13 +532,19 @@ class Block:
     """Port-level behaviour of tni for an ordered list of commands.
 
     Timing is not modelled, so a soft reset, whose effect on windows in
-    flight depends on timing, is refused.
+    flight depends on timing, is refused. For the same reason a read of
+    STATUS gives only its sticky bits, and commands act one at a time, so a
+    drop never meets a clear on one edge.
     """
 
-    def __init__(self):
+    def __init__(self, revision=REVISION):
+        if revision not in ID_VALUE:
+            raise ValueError("no register revision %r" % revision)
+        self.revision = revision
         self.written = reset_registers()
         self.committed = commit_settings(self.written)
         self.framing = False
+        self.dropped = False
         self.seeking = True
         self.window = None
         self.windows_started = 0
@@ -548,12 +561,31 @@ class Block:
                 self.committed = commit_settings(self.written)
             return
         if address == REGISTER_ADDRESS["STATUS"]:
-            if data & 1:
+            if data & STATUS_FRAMING:
                 self.framing = False
+            if data & STATUS_DROPPED:
+                self.dropped = False
             return
         for name, mask in SETTINGS_MASK.items():
             if REGISTER_ADDRESS[name] == address:
                 self.written[name] = data & mask
+
+    def read(self, address):
+        """Value of a register read. CONFIG follows ENGINES and is not modelled."""
+        address &= 0xFFC
+        if address == REGISTER_ADDRESS["ID"]:
+            return ID_VALUE[self.revision]
+        if address == REGISTER_ADDRESS["CONFIG"]:
+            raise NotImplementedError("CONFIG depends on ENGINES")
+        if address == REGISTER_ADDRESS["STATUS"]:
+            status = STATUS_FRAMING if self.framing else 0
+            if self.dropped and self.revision >= 2:
+                status |= STATUS_DROPPED
+            return status
+        for name in SETTINGS_MASK:
+            if REGISTER_ADDRESS[name] == address:
+                return self.written[name]
+        return 0
 
     def start_window(self):
         # Entries are taken and released in order, so the entry is the
@@ -573,9 +605,11 @@ class Block:
             if not tuser:
                 self.framing = True
                 self.seeking = True
+                self.dropped = True
                 return
         if window is None:
             if not tuser:
+                self.dropped = True
                 return
             self.seeking = False
             self.start_window()
@@ -620,6 +654,6 @@ class Block:
         return self.output
 
 
-def run_stream(commands):
+def run_stream(commands, revision=REVISION):
     """Result beats (tlast, tdata) of the block for a command list."""
-    return Block().run(commands)
+    return Block(revision).run(commands)
