@@ -35,7 +35,8 @@ OPENROAD ?= openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
 
 # equivalence of a netlist with the RTL; the netlist side reads every Vt,
 # since the clock tree and repairs use SLVT cells
-# $(call equivalence,WORK_DIR,NETLIST,STAGES_DIR,ENGINES)
+# $(call equivalence,WORK_DIR,NETLIST,STAGES_DIR,ENGINES[,RTL_FILES])
+# RTL_FILES defaults to the design's own, and an ECO gives its patched copy.
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real build folder with everything copied one level below. The scan outputs
 # come off both sides, and scan_en is held at 0. Without a named reset no
@@ -48,7 +49,7 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
   perl -0777 -pe '$(DROP_SCAN_OUT)' $(2) > $(1)/in/net.v && \
   gatesyn ref --top tni -G ENGINES=$(4) --remove-port scan_out --all-boxes \
     $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
-    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
+    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(or $(5),$(RTL_FILES)) \
     > $(1)/ref.log 2>&1 && \
   printf '%s\n' $(EQUIV_JOB_LINES) "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]" \
     > $(1)/job.yaml && \
@@ -102,4 +103,33 @@ EQUIV_GATES_JOB_LINES = \
   "clock: ['clk']" \
   "threads: $(EQUIV_THREADS)" \
   "budget_wall_s: $(EQUIV_GATES_WALL_S)" \
+  "report_json: report.json"
+
+# equivalence of a netlist after layout with a synthesized netlist that has
+# no scan, such as an ECO's final netlist with its resynthesized RTL
+# $(call equivalence_synth,WORK_DIR,SYNTH_NETLIST,NETLIST)
+# Registers are paired by name, so the netlist must carry the RTL's names.
+# scan_en is held at 0 and the scan outputs come off both sides. A scan input
+# reads registers that the synthesized netlist leaves unread, which the
+# checker's guard against pulses would refuse, so that guard is off.
+EQUIV_SYNTH_WALL_S ?= 900
+equivalence_synth = rm -rf $(1) && mkdir -p $(1)/in && \
+  perl -0777 -pe '$(DROP_SCAN_OUT)' $(2) > $(1)/in/synth.v && \
+  perl -0777 -pe '$(DROP_SCAN_OUT)' $(3) > $(1)/in/net.v && \
+  printf '%s\n' $(EQUIV_SYNTH_JOB_LINES) "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]" \
+    > $(1)/job.yaml && \
+  cd $$(realpath $(1)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; grep -h 'Verdict' eqcheck.log; exit $$status; }
+
+EQUIV_SYNTH_JOB_LINES = \
+  "input_paths: ['in/synth.v', 'in/net.v']" \
+  "verilog_design1_top: 'tni'" \
+  "verilog_design2_top: 'tni'" \
+  "registers: paired" \
+  "cloned_gates: allow" \
+  "clock: ['clk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "threads: $(EQUIV_THREADS)" \
+  "budget_wall_s: $(EQUIV_SYNTH_WALL_S)" \
   "report_json: report.json"
