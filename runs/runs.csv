@@ -30,3 +30,4 @@ release-1.0,2026-12-21,fec4ef9,3,sign-off,89336,17.4,0,8.9,0,0,14752,2026-12-21-
 place-spares-11x6,2026-12-21,aee3a8c,3,placement,89336,,,,,,,2026-12-21-spares.rst
 signoff-spares-first,2026-12-21,aee3a8c,3,sign-off,89336,,,,,,14894,2026-12-21-spares.rst
 record-1.1,2026-12-21,fdf37ca,3,sign-off,89336,46.9,0,6.5,,0,14899,2026-12-21-spares.rst
+release-1.1,2026-12-21,e4b6e59,3,sign-off,89336,46.9,0,6.5,0,0,14899,2026-12-21-release-1.1.rst
