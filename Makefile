@@ -63,6 +63,7 @@ include tools/tools.mk
 -include flow/hold.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include eco/layout.mk
 
 .PHONY: all synth equiv equiv-routed bumps signoff-bench signoff-early lock clean-synth
 

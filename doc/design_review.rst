@@ -355,8 +355,10 @@ netlist still holds the nets that the change reads.
        a used spare meets its RTL register's name.
      - The RTL proof sees unused spares as logic that reaches no output; the
        gate-to-gate proof pairs them by name like every other register. A
-       used spare keeps its name, and the fix's proofs compare registers
-       without pairing by name.
+       used spare keeps its layout name, and the fix's first proof reads a
+       copy of its netlist in which the used spares carry their RTL
+       registers' names, checked to differ from the netlist in those names
+       alone.
      - ``make equiv`` and ``make equiv-routed`` on the layout with spares;
        the release 1.2 ECO's proofs
    * - P8
@@ -397,3 +399,172 @@ netlist still holds the nets that the change reads.
      - The physical document gives the reason (a fix in metal alone after
        the top level has frozen the base layers).
      - physical document, "Spare cells"
+
+Patch plan review
+-----------------
+
+The plan of the metal-only ECO of release 1.2 (physical document, section
+"Metal-only ECO") was reviewed once by a reviewer who saw only the
+requirements, the plan and the spare map, and not the scripts. Each finding
+was then checked against the scripts as built. Where the scripts already did
+what the finding asks, the fix below is to the plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - Take a hard reset while the master holds ``arvalid`` at ``araddr``
+       0x000. If ``rdata_q`` took the synchronous reset, the added
+       ``rdata1`` term would load 1 where revision 2 loads 0.
+     - None needed in the cells. ``rdata_q`` has no reset in the RTL and
+       loads the read value on every ``read_take``, in reset too, and
+       revision 2 loads the new bits the same way. The plan's table now
+       gives the old data input without a reset term, and ``rev2_nets.py``
+       checks the whole table against the patched netlist with both resets
+       held. Gating the term with ``reset_ctl``, as suggested, fails that
+       check (23 of 4,096 patterns).
+     - ``rev2_nets.rpt``; both proofs of ``make eco``; sign-off ``equiv``
+       on the ECO
+   * - E2
+     - medium
+     - If a role took the nearest net of either polarity, ``rdata0`` could
+       get a true ``read_take`` and clear ``rdata_q[0]`` on every idle
+       cycle. The plan's net count adds up to 36 to 38, not 40.
+     - Each pin asks for its role in one polarity, and the script stops if
+       no net has it. Every role existed in the polarity asked for, and
+       ``read_take`` and ``read_id`` in both, so no inverter is needed. The
+       table now gives each pin's source and polarity, and the plan counts
+       the 40 nets (11 role nets, since two roles are used in both
+       polarities).
+     - ``rev2.rpt`` (inputs); both proofs
+   * - E3
+     - high
+     - OpenROAD's detailed router reads only the special wires of a special
+       net, so the held wires would be invisible to it, and a short would
+       be found only by LVS.
+     - Does not hold for our router, which takes a special net's wire as
+       fixed. A held M2 wire seeded across the access of ``spare_43_16``
+       pin B2 gave 2 violations in the first pass, and the router moved the
+       access and left the held wire. A short seeded between a new net and
+       a held one is counted by the router's check, with the held nets
+       special or plain. The plan now says that the method rests on the
+       router, and how a change of router would be caught.
+     - run record "Register revision 2 as a metal-only ECO" (seeded
+       cases); router check in ``rev2.rpt``; sign-off ``routing`` on the
+       ECO
+   * - E4
+     - medium
+     - With random ``scan_en`` every scan flop's D would differ, ``scan_out``
+       differs, and a DFFHQx4 swapped for an SDFHx4 with an inverter holds
+       the complement.
+     - Holds for the plan's text only. The compared D pins lie before the
+       scan multiplexer inside the SDFH flops, ``scan_out`` is left out, and
+       synthesis maps every register to a DFFHQN, which is swapped one for
+       one for an SDFH. The script now also stops if a register's polarity
+       differs between the two register records.
+     - ``rev2_nets.rpt`` (three registers differ, no other)
+   * - E5
+     - medium
+     - The ECO runs no antenna check, and a diode would be a new cell.
+     - None possible or needed. The kit has no antenna rules, so sign-off's
+       ``antenna`` group does not apply on ASAP7, and no diode could be
+       added. The plan says so.
+     - sign-off ``antenna`` (not applicable, no rules in the kit)
+   * - E6
+     - medium
+     - ``dropped_hold_q`` hung on a ``ctl_clk`` leaf passes the scan check,
+       timing, the clock report and a proof of D cones, and then misses
+       one-cycle drops.
+     - ``rev2.tcl`` traces each new register's clock from its pin to the
+       port and stops unless it is ``clk`` through the gates of its
+       revision 1 neighbour. ``make eco`` runs the floorplan check's chain
+       rules on the ECO's connections. The gate-level simulation of the
+       patched testbench and the crossings check are sign-off's ``gatesim``
+       and ``crossings`` on ``signoff/tni_rev2.toml``. With that register's
+       clock moved to the ``ctl_clk`` leaf, the script stopped and the chain
+       check failed on chain 3.
+     - ``rev2.rpt`` (clock leaves); ``checks/rev2_chains.log``; sign-off
+       ``equiv`` (clocks) on ``signoff/tni_rev2.toml``
+   * - E7
+     - low
+     - A beat taken on the edge before a soft reset begins sets
+       ``DROPPED`` in only one ``ctl_clk`` phase, and one taken on the edge
+       where it begins never does.
+     - No change. The RTL patch behaves so, as ``FRAMING``'s event does, and
+       the cells match it. The interface's section "Registers" now states
+       the exception for both bits.
+     - interface, "Registers"; both proofs
+   * - E8
+     - low
+     - Islands 43 and 44 lie 95 to 150 um east of the RE input, so the
+       nearest-spare rule cannot pick them, and "within 19 um" is false.
+     - The input's control registers were placed near the middle of the
+       die, at (157.7, 112.6) um, and the register file's read data at
+       (165.3, 126.2) um. ``rev2.rpt`` now prints both group middles and
+       each cell's distance to its middle (8.8 to 13.9 um) and to the cells
+       it connects (0.3 to 18.7 um). The plan's claim holds, and it now says
+       what the distance is measured to.
+     - ``rev2.rpt``
+   * - E9
+     - low
+     - Restoring every net whose connections did not change would also
+       clear the supply nets' special marking.
+     - Holds for the plan's text only. The script marks only plain nets and
+       clears exactly those, and it now stops unless the special nets after
+       the route are those before it.
+     - ``rev2.tcl``; ``rev2_compare.rpt`` (special nets the same)
+   * - E10
+     - low
+     - 54 ps between two ungated ``clk`` leaves exceeds the tree's 42 ps
+       skew, and a hold slack of 0.9 ps is a pass, not a miss.
+     - Both figures are at FF. The 54 ps is the late capture arrival
+       (264.1 ps) against the early launch arrival (about 210 ps) of a
+       hold check, OCV derates included. Midway between early and late, as
+       the clock report measures, the two leaves are about 20 ps apart,
+       within the tree's 53.4 ps at FF (42.8 ps at SS). The plan now says
+       this, and that the 0.9 ps path passed.
+     - arrivals measured again on the release 1.1 base; clock report of
+       ``rev2_final``
+   * - E11
+     - low
+     - Nets that only gained a load are routed again whole, so the 27
+       registers of a shared ``clk`` leaf get a new wire topology.
+     - Such nets now keep their wire and the router adds only branches
+       (16 nets; both clock leaves keep every wire and via). The timing
+       report gives each such leaf's latency and the worst slack into its
+       sinks, before and after. At FF the shared leaf went from 245.9 to
+       246.6 ps to 247.6 to 250.4 ps.
+     - ``rev2_compare.rpt``; ``rev2_timing.rpt``
+   * - E12
+     - low
+     - The greedy spare choice has no fallback when a held wire leaves a
+       spare pin without access.
+     - No fallback added. The router finds a way into each pin as it
+       routes, and moved one to clear a seeded held wire. A pin that it
+       cannot reach leaves a violation, which stops the script, or an open,
+       which sign-off's routing trace reports. Every pin was reached.
+     - router check in ``rev2.rpt``; sign-off ``routing`` on the ECO
+   * - E13
+     - low
+     - The first proof reads a renamed copy of ``rev2_final.v``, not the
+       netlist itself.
+     - Renamed back, the copy must equal ``rev2_final.v`` line for line,
+       with each of the three names used once, or the proof does not run.
+       A copy with one net renamed, and one with a fourth register under a
+       used name, both failed.
+     - ``make eco-equiv-synth``
+   * - E14
+     - low
+     - After a tool change ``make eco-base-checksum`` can record a new base,
+       and the base check then passes on a layout that is not release 1.1.
+     - The target refuses to replace ``eco/base.sha256`` unless
+       ``ECO_BASE_RENEW=1`` is given. The recorded checksum is that of the
+       release 1.1 layout.
+     - ``make eco-base-checksum`` (refused); base check of ``make eco``

@@ -136,7 +136,11 @@ the beat without ``tuser`` that follows a complete window, which sets
 ``STATUS.FRAMING`` as well and starts a new search. A beat that belongs to a
 window never sets it, even one with a misplaced ``tuser`` or ``tlast``. Like
 ``FRAMING``, it is cleared only by a hard reset or by writing 1 to it with
-``wstrb[0]`` set. A soft reset keeps it.
+``wstrb[0]`` set. A soft reset keeps it. A soft reset can cut short the
+event of a beat taken just before it, for ``FRAMING`` and ``DROPPED`` alike.
+A beat taken on the ``clk`` edge at which the input enters the soft reset
+sets neither bit, and one taken on the edge before sets its bit only if the
+``clk`` edge after the reset begins is a ``ctl_clk`` edge.
 
 ``STATUS.QUEUE_FULL`` reads 1 while all four window queue entries are in use.
 ``STATUS.RESETTING`` reads 1 from a ``SOFT_RESET`` write until the ``clk``

@@ -411,7 +411,9 @@ again. Two registers of one fix go into two different chains, the shortest
 of their clock. A leaf of the tree drives up to about 30 registers. One more
 register and up to 20 um of M2 to M4 add about 4 fF to the leaf, which
 delays its registers by about 2 ps at SS, within the 60 ps skew limit with
-the closed tree's 42 ps. A metal-only fix may add no cell, so the ECO round
+the closed tree's 42 ps. In the ECO of release 1.2 the leaf that took two
+new registers arrived 3.4 to 5.5 ps later at SS and 1.7 to 3.8 ps later at
+FF (section "Metal-only ECO"). A metal-only fix may add no cell, so the ECO round
 of such a fix repairs nothing by itself: a miss is mended with spare buffers
 and inverters.
 
@@ -472,3 +474,325 @@ east edge, and on one with an input buffer turned to face the die's edge
 (run record "Placement of the first full-size trial netlist"), and with spares on a DEF where one
 functional flop is cut out of its chain and on one where an unused spare is
 stitched into a chain (run record "Spare cells").
+
+Metal-only ECO
+--------------
+
+Register revision 2 (``STATUS.DROPPED`` and ``ID`` 0x544E4902) reaches the
+layout of release 1.1 as a metal-only ECO. ``make eco`` takes the final
+database that make has just rebuilt from the frozen RTL and scripts, builds
+the difference from spare cells, routes only the nets that changed and
+writes the views of the result to ``build/eco/pnr/``. No instance of the
+base layers moves, changes master or goes away, and fill stays as it was.
+
+==================  ===========================  ============================================
+step                script                       result in ``build/eco/``
+==================  ===========================  ============================================
+base check          ``eco/base.sha256``          stops unless ``build/pnr/6_final.def`` is the
+                                                 release 1.1 layout
+synthesis           synthesis, as for the base   ``synth/tni.v`` of the patched copy
+difference          ``eco/rev2_nets.py``         ``rev2_nets.rpt``, ``rev2_nets.tcl``
+patch and route     ``eco/rev2.tcl``             ``pnr/rev2_final.odb``, ``.def``, ``.v``,
+                                                 ``.spef``, ``_scan_chains.txt``,
+                                                 ``pnr/reports/rev2.rpt``
+GDS                 ``flow/gds.py``              ``pnr/rev2_final.gds``
+comparison          ``eco/compare_layout.py``    ``pnr/reports/rev2_compare.rpt``
+scan chains         ``flow/check_floorplan.py``  ``checks/rev2_chains.log``
+timing              ``eco/timing.tcl``           ``pnr/reports/rev2_timing.rpt``
+clock report        ``flow/clock_report.tcl``    ``pnr/reports/clock_rev2_final_*.rpt``
+proofs              equivalence checker          ``equiv/synth``, ``equiv/rtl``
+scan shift          ``check-scan``               ``checks/scan``
+==================  ===========================  ============================================
+
+``eco/base.sha256`` holds the checksum of the final DEF of release 1.1, the
+layout of commit fdf37ca that sign-off recorded for that release.
+``make eco-base-checksum`` wrote it once. It refuses to replace the file
+unless ``ECO_BASE_RENEW=1`` is given, because a base rebuilt differently
+(after a tool change, say) would otherwise become the reference without
+anyone noticing. The steps have targets of their own (``eco-synth``,
+``eco-nets``, ``eco-patch``, ``eco-gds``, ``eco-compare``, ``eco-chains``,
+``eco-timing``, ``eco-clock-report``, ``eco-equiv``, ``eco-scan``).
+``make eco`` runs them all, and any failure fails it.
+
+Finding the difference
+~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so we compare the two netlists by
+simulation. Synthesis keeps every register under its RTL name, and so does
+the layout, so a register of revision 1 has the same instance name in the
+frozen netlist and in the synthesized patched one. ``rev2_nets.py`` gives
+both netlists the same 4,096 random register states, inputs and SRAM
+outputs, evaluates every cell from its Liberty function and compares each
+register's data input, each output port and each SRAM input. Half of the
+patterns draw word addresses 0 to 7 on both AXI4-Lite address buses, so
+that register decodes are exercised. For revision 2 the result is three new
+registers (``dropped_hold_q``, ``dropped_event_q``, ``dropped_q``) and a new
+next state for ``u_regs.rdata_q[2:0]``, and nothing else. ``rev2.tcl``
+stops if the difference is any other.
+
+The layout's scan logic does not disturb the comparison. A register of the
+layout is an SDFH flop, whose scan multiplexer lies inside the cell behind
+the D pin that we compare, so ``scan_en`` reaches no compared point. Both
+netlists get the same random ``scan_en`` and ``test_mode``, and the
+``scan_out`` ports are left out because the synthesized netlist has no
+chains. Synthesis maps every register to a DFFHQN flop and the floorplan
+swaps it one for one for an SDFH flop, so in both netlists a register
+stores its RTL value and QN carries the complement. Both register records
+say so, and the script stops if a register's polarity differs between
+them, since its data inputs would then not be comparable.
+
+The same simulation finds the existing nets that the patch reads, by
+function. A net qualifies when it equals the function, or its complement,
+on every pattern:
+
+================  ==============================================================
+role              function of revision 1
+================  ==============================================================
+``beat_valid``    ``in_valid_q``
+``no_window``     ``!active_q & !in_user_q``
+``reset_proc``    ``rst_proc``, the reset of the RE input
+``reset_ctl``     ``rst_ctl``, the reset of the register file
+``read_take``     ``arvalid & !read_ready_q & !rvalid_q``
+``read_id``       read word address 0
+``read_status``   read word address 2
+``status_write``  ``write_take``, write word address 2 and ``wstrb[0]``
+``wdata_2``       ``s_axil_wdata[2]`` behind its input buffer
+================  ==============================================================
+
+Each pin of the patch asks for a role in one polarity, and takes the
+candidate in that polarity whose driver is nearest to its spare. If no net
+has that polarity the script stops, since it builds no inverter for it.
+For revision 2 every role exists in the polarity asked for, and
+``read_take`` and ``read_id`` exist in both. The match rests on the
+patterns, and the proofs below make it exact. For example, ``drop`` itself
+exists in no net of the frozen netlist, but ``!active_q & !in_user_q``
+does, so one NAND2 gives ``!drop``.
+
+ASAP7's scan flops have QN only. Synthesis gives D the next value as the RTL
+states it, so QN carries the complement. The script decides this from the
+netlist for every register whose output the patch reads. With the reset
+register forced, the data input of a register that resets to 0 must be
+constant 0, and ``in_user_q`` must load ``s_axis_re_tuser`` unchanged.
+Either result must also agree with the register record of synthesis. The
+new registers follow the same rule, so their QN nets are the complements of
+``dropped_hold_q``, ``dropped_event_q`` and ``dropped_q``.
+
+Before anything is built, ``rev2_nets.py`` also evaluates the table of the
+next section on the frozen netlist's nets and compares the result with the
+patched netlist's next state of the six registers. It does so once on the
+random patterns and once with both resets held, and every pattern must
+agree.
+
+The patch
+~~~~~~~~~
+
+``rdata_q`` loads the read value when ``read_take`` is high and holds
+otherwise. It has no reset in the RTL, so it loads during a reset too, when
+``read_take`` is ``arvalid`` alone because ``read_ready_q`` and
+``rvalid_q`` are held at 0. Synthesis folded that multiplexer into each
+bit's data gate (the old D below). A term that is ANDed with ``read_take``
+can therefore be added after the existing gate, with no need for the read
+value itself and with no reset term, because revision 2 loads the new bits
+during a reset in the same way. At the ``STATUS`` address the old bit 2 is
+0, and at the ``ID`` address bits 1 and 0 are 0 and 1, so an OR or an AND
+with the select is enough.
+
+In the table a role stands for its true net and ``!role`` for its
+complement net. A register's name stands for its QN, which is the
+complement of the bit that it holds.
+
+==============  =========  ==============================================  =======================================================
+cell            master     inputs                                          output
+==============  =========  ==============================================  =======================================================
+``drop_n``      NAND2x1    A ``beat_valid``, B ``no_window``               ``!drop``
+``hold_d``      NOR2x1     A ``reset_proc``, B ``drop_n``                  ``!reset_proc & drop``
+``hold``        SDFHx1     D ``hold_d``                                    holds ``dropped_hold_q``
+``event_d``     AOI22x1    A1 ``hold``, A2 ``drop_n``, B1 ``reset_proc``,  ``!reset_proc & (dropped_hold_q | drop)``
+                           B2 tied high
+``event``       SDFHx1     D ``event_d``                                   holds ``dropped_event_q``
+``clear_n``     NAND2x1    A ``status_write``, B ``wdata_2``               ``!(status_write & wdata_2)``
+``clear``       INVx1      A ``clear_n``                                   ``status_write & wdata_2``
+``next_n``      OA22x2     A1 ``event``, A2 tied low, B1 ``dropped``,      ``!dropped_event_q & (!dropped_q | clear)``
+                           B2 ``clear``
+``dropped_d``   NOR2x1     A ``reset_ctl``, B ``next_n``                   ``!reset_ctl & (dropped_event_q | dropped_q & !clear)``
+``dropped``     SDFHx1     D ``dropped_d``                                 holds ``dropped_q``
+``status_bit``  NOR2x1     A ``!read_status``, B ``dropped``               ``read_status & dropped_q``
+``rdata2``      AO22x1     A1 old D of ``rdata_q[2]``, A2 tied high,       old D or ``read_take & read_status & dropped_q``
+                           B1 ``read_take``, B2 ``status_bit``
+``rdata1``      AO22x1     A1 old D of ``rdata_q[1]``, A2 tied high,       old D or ``read_take & read_id``
+                           B1 ``read_take``, B2 ``read_id``
+``rdata0``      OA22x2     A1 old D of ``rdata_q[0]``, A2 tied low,        old D and not ``read_take & read_id``
+                           B1 ``!read_take``, B2 ``!read_id``
+==============  =========  ==============================================  =======================================================
+
+A drop therefore wins over a clear on the same ``ctl_clk`` edge, as the RTL
+gives it. The change only adds loads to existing nets, so no cell of the
+base is left dead. The inputs of used spares that the function does not need
+stay on the island's low tie, and those that it needs high move to the
+island's ``TIEHIx1`` net. ``rev2.rpt`` lists every input pin with its net
+and the role and polarity that it took.
+
+The 14 cells change 40 nets:
+
+==============================================  ======
+nets                                            count
+==============================================  ======
+outputs of the 14 cells                         14
+role nets, ``read_take`` and ``read_id`` twice  11
+old data nets of ``rdata_q[2:0]``               3
+clock leaves                                    2
+scan enable nets                                3
+scan input nets                                 3
+tie nets of islands 43 and 44                   4
+==============================================  ======
+
+Choice of spares
+~~~~~~~~~~~~~~~~
+
+Each cell takes the nearest free spare of its master, measured from the
+middle of the registers that its group reads or feeds: ``in_valid_q``,
+``active_q`` and ``in_user_q`` for the five ``clk`` cells (``drop_n`` to
+``event``), and ``rdata_q[2:0]`` for the rest. A spare is free while every
+input is on its island's low tie and its output is open. The RE pins and
+the input buffer's SRAMs sit at the west edge, but the placer put the
+input's control registers near the middle of the die. The ``clk`` group's
+middle is at (157.7, 112.6) um and the ``ctl`` group's at (165.3, 126.2) um,
+and the spares taken from islands 43 and 44 lie 8.8 to 13.9 um from them. ``rev2.rpt``
+prints both middles and, for each cell, its distance to its group's middle
+and to the cells that it connects to (0.3 to 18.7 um in the run of the
+record).
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+A new register goes into a scan chain in front of an existing flop, and it
+takes that flop's clock leaf, so the shift path between the two stays on
+one leaf. Registers of the patch that feed each other share one leaf as
+well. Both rules came from the first placements. There ``dropped_event_q``
+took the leaf of its nearest register (``clknet_leaf_9_clk_west_free``), and
+its chain neighbour ``u_re_in.queue_q[2][128]`` sits on
+``clknet_leaf_39_clk_engines_north_free``. In the hold check of that shift
+path at FF the capture clock arrives 54 ps after the launch clock. That is
+the late arrival at the capture flop (264.1 ps) against the early arrival at
+the launch flop (about 210 ps), so it holds the 5% OCV derates of both clock
+paths. The clock report takes each pin midway between its early and late
+arrival, and there the two leaves are about 20 ps apart, well inside the
+tree's skew of 53.4 ps at FF (42.8 ps at SS). The path met hold, with only
+0.9 ps to spare. With the two ``clk`` registers then on different leaves,
+the path from ``dropped_hold_q`` to ``dropped_event_q`` missed hold at FF by
+11.5 ps.
+
+The chains are the shortest of the register's clock, a different one for
+each register, so the chains of a clock still differ by at most one flop.
+The leaf must be a net that drives registers directly, under the same clock
+gates as the revision 1 register beside which the new one stands
+(``framing_hold_q``, ``framing_event_q``, ``framing_q``): none for ``clk``,
+and only the divider's gate for ``ctl_clk``. A clock gate's own output is
+never used. Of the leaves that reach enough such chains, the one that adds
+the least scan wire wins. SI takes the scan input net of the flop in front
+of which the register goes, that flop's SI takes the new QN, and SE takes
+the flop's scan enable net. The script writes the scan order again, with
+every polarity counted afresh from ``scan_in``. There chains 3 and 5 grew
+to 1,132 flops and chain 4 to 475, and every later flop of those chains
+changed polarity.
+
+Once the registers are stitched, the script traces each one's clock from
+its own pin back through the tree's buffers and gates to a port. It stops
+unless the port is ``clk``, the path has an even number of inverters, and
+the gates on the way are those of the revision 1 register beside it. The
+floorplan check's scan rules then run on the ECO's connections
+(``eco-chains``). Every chain must run from ``scan_in`` to ``scan_out`` on
+one clock, traced the same way from each flop's clock pin to ``clk`` or the
+divider's gate, the chains of a clock must stay within one flop of each
+other, and no unused spare may sit on a chain.
+
+Routing
+~~~~~~~
+
+The router would move the wires of neighbouring nets, the clock trunk
+among them, to make room. So every plain net whose connections did not
+change is made special for the route, and exactly those nets are plain
+again before the database is written. The supply nets are special from the
+start and are left alone. The script stops unless the special nets after
+the route are those before it.
+
+Our router takes the wire of a special net as fixed and routes around it.
+We showed this once with a held wire added on M2 across the access of
+``spare_43_16`` pin B2 (net ``rev2_clear_dropped``). The router counted 2
+violations in its first pass, moved the access 36 nm up and left the held
+wire as it was. This is a property of the router and not of the database.
+OpenROAD's own detailed router reads only the special wires of a special
+net, so with it the held wires would be invisible. The router's check after
+the route sees every net plain again and would then report the shorts, as
+it does for a short seeded between a new net and a held one, and sign-off's
+``routing`` group traces shorts and opens afresh. The global router counts
+the blockages and its layer adjustments but not the held wires, so a guide
+may cross a full gcell, and the detailed router then leaves the guide.
+
+A changed net that only gained pins keeps its wire, and the router adds a
+branch to each new pin. These are 16 of the 40 nets, among them both clock
+leaves. New nets and nets that lost a pin are routed afresh on M2 to M7 as
+in the flow, because the old wire of such a net still runs to the pin that
+it lost. ``compare_layout.py`` counts how much of each changed net's old
+wire is still there. Both clock leaves keep every wire and via, and the
+other nets that only gained pins lost at most two segments, where a new
+branch splits one. The leaves' latency rose by a few picoseconds, as this
+table from ``rev2_timing.rpt`` shows (``func`` mode, ps):
+
+========================================  ======  ======  ==============  ==============  ==========  =========
+leaf                                      corner  sinks   latency, base   latency, ECO    hold, base  hold, ECO
+========================================  ======  ======  ==============  ==============  ==========  =========
+``clknet_leaf_3_clk_engines_north_free``  SS      27, 29  333.4 to 334.1  336.8 to 339.6  50.1        43.7
+``clknet_leaf_3_clk_engines_north_free``  FF      27, 29  245.9 to 246.6  247.6 to 250.4  14.4        8.5
+``clknet_leaf_4__0002_``                  SS      24, 25  356.6 to 357.5  358.2 to 359.9  55.6        52.8
+``clknet_leaf_4__0002_``                  FF      24, 25  230.3 to 231.3  231.1 to 232.9  15.7        13.7
+========================================  ======  ======  ==============  ==============  ==========  =========
+
+The hold column is the worst hold slack into the leaf's sinks. At FF the
+8.5 ps on the first leaf is a new path, from ``active_q`` through
+``drop_n`` and ``event_d`` into ``dropped_event_q``.
+
+The router finds a way into each pin as it routes. A pin that it cannot
+reach leaves a violation, which stops the script, or an open, which
+sign-off's ``routing`` trace reports. The script has no fallback to another
+spare. In this ECO every pin of the 14 spares was reached.
+
+Checks
+~~~~~~
+
+* ``compare_layout.py`` fails unless every instance of the frozen DEF keeps
+  its master, status, place and orientation (spares and fill included), no
+  instance is added or removed, and the outline, rows, tracks, pins, power
+  nets, blockages and rules are unchanged. It reports the layers whose
+  wires changed and how much of each changed net's old wire is left, and
+  fails on a rerouted wire outside M1 to M7.
+* The floorplan check's scan rules run on the ECO's connections, as above.
+* ``timing.tcl`` times the frozen layout and the ECO in ``func`` and
+  ``shift`` at SS, TT and FF, one corner a session, with the extracted
+  wires, OCV and uncertainty, and counts the slew, capacitance and fanout
+  limits with ``scan_en`` free. It also reports each clock leaf that took a
+  new register. Any miss of the ECO fails. The ECO round's repair is not
+  run, because it would add or resize cells. A miss is mended by hand with
+  spare buffers or inverters and routing.
+* The clock report of the flow runs on ``rev2_final`` with its limits.
+* The final netlist is proved equal to the synthesized patched netlist,
+  register by register, and that netlist to the patched RTL, as the base's
+  routed netlist is proved through its placed one. One proof from the final
+  netlist to the RTL gave no answer in 25 minutes, because of the clock
+  tree's copies of clock gates. The used spares keep their layout names, so
+  the first proof reads a copy of the netlist in which they carry their RTL
+  registers' names, from ``rev2_register_names.txt``. Before the proof the
+  copy is renamed back, and it must then equal ``rev2_final.v`` line for
+  line, with each of the three names used exactly once.
+* The scan shift check runs on ``rev2_final.v`` with the new order.
+
+The ECO runs no antenna check, because the kit has no antenna rules, and
+sign-off's ``antenna`` group is not applicable on ASAP7 for that reason. A
+diode could not be added anyway, since the ECO adds no cell. The
+gate-level simulation of the patched testbench on ``rev2_final.v`` and the
+check of clock-domain crossings are sign-off's ``gatesim`` and
+``crossings`` groups on the ECO's configuration (``signoff/tni_rev2.toml``),
+which ``make eco`` does not run.
+
+The run record "Register revision 2 as a metal-only ECO" gives the figures
+and the checks shown failing on wrong inputs.

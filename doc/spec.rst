@@ -473,7 +473,9 @@ Resets
 ``rst_n`` is asynchronous at the port. A two-flop synchronizer on ``clk``
 asserts asynchronously and releases synchronously; its flops have an
 asynchronous clear and are not on a scan chain, and ``test_mode`` bypasses it.
-Every other register uses a synchronous reset.
+Every other control register uses a synchronous reset. Data registers that
+are loaded before they are read, such as the register file's read data, have
+no reset.
 
 =======================  ==================================================================
 reset                    effect
