@@ -114,16 +114,35 @@ signoff-early:
 	signoff run signoff/tni.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
 
-# Every result from a clean checkout: the flow to GDS, then the sign-off
-# command, the own checks on the final layout and the clock report. Every
-# part runs, and any failure fails the whole.
+# Every result from a clean checkout. Since release 1.2 the block is the
+# release 1.1 layout with the metal-only ECO of register revision 2, so the
+# run rebuilds the base and the ECO and gives the sign-off command the ECO's
+# configuration, then runs the own checks on the ECO (scan shift with its
+# order, control outputs after reset on the patched RTL and its synthesized
+# netlist, layout ratios) and its clock report. 'make signoff-base' does the
+# same for the base layout with its own configuration. Every part runs, and
+# any failure fails the whole.
 SIGNOFF_DIR := $(BUILD)/signoff/tni
+SIGNOFF_ECO_DIR := $(BUILD)/signoff/tni_rev2
 SIGNOFF_CORES ?= 4
 # --release for the release run, --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-base
+
 signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run signoff/tni_rev2.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	  --out $(SIGNOFF_ECO_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(ECO_DIR)/checks \
+	  SCAN_NETLIST=$(ECO_FINAL).v SCAN_ORDER=$(ECO_FINAL)_scan_chains.txt \
+	  XPROP_NETLIST=$(ECO_SYNTH_NETLIST) XPROP_RTL="$(eco_rtl_files)" \
+	  RATIOS_DEF=$(ECO_FINAL).def || status=1; \
+	$(MAKE) --no-print-directory eco-clock-report || status=1; \
+	exit $$status
+
+signoff-base: final
 	@status=0; \
 	signoff run signoff/tni.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_ODB=$(PNR_DIR)/6_final.odb || status=1; \

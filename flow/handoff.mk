@@ -196,3 +196,18 @@ $(HANDOFF_DIR)/README.rst: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) flow/handoff/notes
 	python3 flow/handoff/notes.py --dir $(HANDOFF_DIR) --work $(HANDOFF_WORK) --stage $(HANDOFF_STAGE) \
 	  $(addprefix --pending ,$(HANDOFF_PENDING)) $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  --arrivals $(mode)_$(corner)=$(HANDOFF_WORK)/arrivals_$(mode)_$(corner).txt)) --out $@
+
+# Hand-off views of the metal-only ECO of register revision 2, built as the
+# base's are from its final layout. A metal-only change must leave the
+# abstract as it was, so the ECO's LEF is compared with the base's, line by
+# line apart from the header that names the source.
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff PNR_DIR=$(ECO_PNR_DIR) HANDOFF_STAGE=rev2_final \
+	  HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff-work
+	$(MAKE) --no-print-directory -o $(HANDOFF_ODB) $(HANDOFF_DIR)/tni.lef
+	@if diff <(grep -v '^#' $(HANDOFF_DIR)/tni.lef) <(grep -v '^#' $(ECO_DIR)/handoff/tni.lef) > $(ECO_DIR)/handoff/checks/lef_base.txt; then \
+	  echo "ECO LEF: equal to the base's $(HANDOFF_DIR)/tni.lef  PASS" | tee -a $(ECO_DIR)/handoff/checks/lef_base.txt; \
+	else \
+	  echo "ECO LEF: differs from the base's $(HANDOFF_DIR)/tni.lef  FAIL" | tee -a $(ECO_DIR)/handoff/checks/lef_base.txt; exit 1; \
+	fi

@@ -59,20 +59,21 @@ endif
 
 # control outputs after reset, from an unknown start, on the RTL and the synthesized netlist
 XPROP_NETLIST ?= $(SYNTH_NETLIST)
+XPROP_RTL ?= $(RTL_FILES)
 XPROP_DIR := $(CHECKS_DIR)/xprop
 XPROP_PERIOD = $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
-check-xprop: $(RTL_FILES) $(VT_MODELS) tests/xprop/tni_xprop_tb.sv
+check-xprop: $(XPROP_RTL) $(VT_MODELS) tests/xprop/tni_xprop_tb.sv
 	mkdir -p $(XPROP_DIR)
 	set -o pipefail; $(SIMULATE_SEEDED) $(call sim_top,tni_xprop_tb) $(sort $(wildcard tb/macros/*.sv)) \
-	  $(RTL_FILES) tests/xprop/tni_xprop_tb.sv +period_ns=$(XPROP_PERIOD) +label=RTL 2>&1 | tee $(XPROP_DIR)/rtl.log
+	  $(XPROP_RTL) tests/xprop/tni_xprop_tb.sv +period_ns=$(XPROP_PERIOD) +label=RTL 2>&1 | tee $(XPROP_DIR)/rtl.log
 	@test -f $(XPROP_NETLIST) || { echo "x after reset: no netlist $(XPROP_NETLIST)  FAIL"; exit 1; }
 	set -o pipefail; $(SIMULATE_SEEDED) $(SIM_NETLIST_OPTIONS) $(call sim_top,tni_xprop_tb) \
 	  $(CELL_MODELS) $(VT_MODELS) $(NETLIST_MACROS) $(XPROP_NETLIST) tests/xprop/tni_xprop_tb.sv \
 	  +period_ns=$(XPROP_PERIOD) +label=netlist 2>&1 | tee $(XPROP_DIR)/netlist.log
 	grep -qx 'XPROP PASS' $(XPROP_DIR)/rtl.log
 	grep -qx 'XPROP PASS' $(XPROP_DIR)/netlist.log
-	@stale="$(call newer_than,$(XPROP_NETLIST),$(RTL_FILES))"; \
+	@stale="$(call newer_than,$(XPROP_NETLIST),$(XPROP_RTL))"; \
 	if [ -n "$$stale" ]; then echo "x after reset: $(XPROP_NETLIST) is older than $$stale  FAIL"; exit 1; fi
 
 # Ratios of the final layout. Until routing writes it, give

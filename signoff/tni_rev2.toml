@@ -107,4 +107,33 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[15]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "registers are 32-bit words at byte addresses, so address bits 1:0 are ignored, and no register has a field in write data bits 15 or 27 to 31 (Poggibonsix-TNI interface, Registers)"
 
-# ECO layout: the [files] and [frozen] tables of the ECO database go below
+# the ECO's layout, built by make eco on the rebuilt release 1.1 layout
+[files]
+synth = "$build/eco/synth/tni.v"
+def = "$build/eco/pnr/rev2_final.def"
+gds = "$build/eco/pnr/rev2_final.gds"
+
+# Base layers, pins and outline as release 1.1 left them, and the supply
+# layers above M7 untouched.
+[frozen]
+start = "$build/pnr/6_final.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "metal-only ECO of register revision 2 on the release 1.1 base layers"
+
+# A metal-only ECO adds, moves, resizes and removes no cell.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
