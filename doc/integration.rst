@@ -40,8 +40,9 @@ port is modelled as driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF,
 about 25 um of wire.
 
 The table below is printed by ``flow/pin_table.py`` from the placed DEF of the
-layout of release 1.1, built from commit fdf37ca. The pins are fixed by the
-floorplan and scan stitching, so the final DEF gives the same table. Run
+layout of release 1.1, built from commit fdf37ca, and release 1.2 keeps
+every pin. The pins are fixed by the floorplan and scan stitching, so the
+final DEF gives the same table. Run
 ``python3 flow/pin_table.py build/pnr/2_place.def`` to print it again, or add
 ``--bits`` for one row per bit.
 
@@ -343,23 +344,105 @@ block should take up:
 ========================================  ===============  ===============
 figure (ps)                               1.0, SS / FF     1.1, SS / FF
 ========================================  ===============  ===============
-``clk`` registers, mean arrival           338.7 / 244.8    342.5 / 246.9
-``clk`` latest arrival, SRAMs included    363.4 / 271.4    365.3 / 274.6
-``clk`` skew, SRAMs included              42.1 / 44.0      44.3 / 53.7
-``ctl_clk`` registers, mean arrival       361.5 / 235.0    357.3 / 230.9
-``ctl_clk`` latest arrival                362.9 / 236.4    358.5 / 232.1
-``ctl_clk`` skew                          2.6 / 2.6        2.6 / 2.5
+``clk`` registers, mean arrival           338.7 / 244.8    342.6 / 247.0
+``clk`` latest arrival, SRAMs included    363.4 / 271.4    363.9 / 274.7
+``clk`` skew, SRAMs included              42.1 / 44.0      42.8 / 53.4
+``ctl_clk`` registers, mean arrival       361.5 / 235.0    356.7 / 230.4
+``ctl_clk`` latest arrival                362.9 / 236.4    358.2 / 231.7
+``ctl_clk`` skew                          2.6 / 2.6        2.8 / 2.6
 ========================================  ===============  ===============
 
-The figures of 1.1 come from the clock report of the layout with spares of
-commit aee3a8c (run record "Spare cells"). Commit fdf37ca changed only the
-route of the scan enable's nets and kept that clock tree. The tables under
-"Clocks" and "Timing at the ports" still give the figures of release 1.0.
+The figures of 1.1 come from the clock report of its release run (run
+record "Release run of 1.1"). The tables under "Clocks" and "Timing at the
+ports" still give the figures of release 1.0.
 
 The recording run of the sign-off command on the layout of commit fdf37ca
 met setup with +46.9 ps and hold with +6.5 ps in both modes at SS, TT and
 FF. The static drop stayed at 1.33% on VDD and 1.25% on VSS, at 181.3 mW, so
 the shares under "Power" still hold.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is register revision 2, made as a metal-only ECO on the base
+layers of release 1.1. Fourteen spare cells took the new logic and were
+connected in metal and vias on M1 to M7. No cell was added, moved, resized
+or removed, and M8, M9 and the supply pins are untouched. The run record
+"ECO report of release 1.2 for the top level" lists each cell, net and layer
+that changed.
+
+Software sees two changes:
+
+==========  ==========  ===============================  =========================================
+address     register    release 1.1 (revision 1)         release 1.2 (revision 2)
+==========  ==========  ===============================  =========================================
+0x000       ``ID``      0x544E4901                       0x544E4902
+0x008       ``STATUS``  bit 2 reads 0, writes ignored    ``[2] DROPPED``, sticky, write 1 to clear,
+                                                         reset 0
+==========  ==========  ===============================  =========================================
+
+``DROPPED`` is set by every RE beat that the block takes and discards,
+which is each beat taken while the input seeks after a hard or soft reset,
+and a beat without ``tuser`` after a complete window. It follows the rules
+of ``FRAMING`` (Poggibonsix-TNI interface, section "Registers"). Software can
+tell the revisions apart by ``ID``. Note that a driver that clears
+``STATUS`` by writing ones to every bit will now clear ``DROPPED`` as well.
+
+The pins did not change. Every pin has the place, layer and size of release
+1.1, so the table under "Pins" holds. ``make handoff-eco`` builds the views
+of the ECO in ``build/eco/handoff`` and compares its LEF abstract with
+1.1's line by line, apart from the header that names the source, and found
+them equal.
+
+The scan order changed, so the tester needs the order of release 1.2, the
+hand-off's ``tni_scan_chains.txt`` from ``make handoff-eco``. Each of the
+three new registers went into a chain of its own clock:
+
+=====  ===========  ===========  ===========  ============================
+chain  clock        length, 1.1  length, 1.2  ``scan_out``, 1.1 to 1.2
+=====  ===========  ===========  ===========  ============================
+3      ``clk``      1,131        1,132        complement to true
+4      ``ctl_clk``  474          475          true to complement
+5      ``clk``      1,131        1,132        complement to true
+=====  ===========  ===========  ===========  ============================
+
+In these chains the 1,430 flops behind a new register moved one place
+towards ``scan_out`` and changed polarity. The other 13 chains are as in 1.1.
+The block now has 475 ``ctl_clk`` flops and 16,972 ``clk`` flops on its
+chains, and a load still takes 1,132 shifts. The spare map of 1.2 marks 18
+spares as used, the 14 cells of the fix and the tie cells of islands 43 and
+44.
+
+At the ports we expected no change in clock or timing, and the reports
+agree. No net that reaches a pin changed, and the nearest change is one
+load on the output of the input buffer of ``s_axil_wdata[2]``. The port
+budgets and constraints are those of 1.1. The ``clk`` arrivals did not move,
+and the ``ctl_clk`` leaf that took the new status register arrives up to
+1.7 ps later:
+
+========================================  ===============  ===============
+figure (ps)                               1.1, SS / FF     1.2, SS / FF
+========================================  ===============  ===============
+``clk`` registers, mean arrival           342.6 / 247.0    342.6 / 247.0
+``clk`` latest arrival, SRAMs included    363.9 / 274.7    363.9 / 274.7
+``clk`` skew, SRAMs included              42.8 / 53.4      42.8 / 53.4
+``ctl_clk`` registers, mean arrival       356.7 / 230.4    357.0 / 230.5
+``ctl_clk`` latest arrival                358.2 / 231.7    359.9 / 232.9
+``ctl_clk`` skew                          2.8 / 2.6        4.3 / 3.7
+========================================  ===============  ===============
+
+The 1.1 column is the clock report of the release run of 1.1 (commit
+e4b6e59), the layout that the ECO starts from, and the 1.2 column that of
+the ECO's layout. The recording run of the sign-off command on the ECO's
+configuration (commit 2014aa7) met setup with +46.9 ps and hold with
++4.5 ps in both modes at SS, TT and FF, against +46.9 ps and +6.5 ps for
+1.1. The hold figure is that of a new path inside the block, into
+``dropped_event_q`` at FF, and not of a port. The skew of the port
+registers against their mean, as sign-off measures it, stayed at 24.8 ps
+for ``clk`` at FF (24.9 ps in 1.1). For ``ctl_clk`` at SS it rose from 1.3
+to 2.7 ps, set by the new status register, against a limit of 95.2 ps. The
+static drop and the power of 181.3 mW are those of 1.1, so the shares under
+"Power" still hold.
 
 Open items
 ----------

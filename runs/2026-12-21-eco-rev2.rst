@@ -83,7 +83,7 @@ The 14 cells sit 8.8 to 13.9 um from their group's middle. The 40 changed
 nets are the 14 new ones, 11 existing nets that the patch reads (its nine
 roles, with ``read_take`` and ``read_id`` in both polarities), the data nets
 of ``rdata_q[2:0]``, two clock leaves, three scan enable nets, three scan
-input nets and the two tie nets of islands 43 and 44. No net was left
+input nets and the four tie nets of islands 43 and 44. No net was left
 without loads. The clock trace found ``clk`` at the end of each new
 register's clock path, through the gates of its revision 1 neighbour.
 
@@ -212,7 +212,9 @@ figure, ps                           base        ECO         limit
 ``ctl_clk`` skew at FF               2.6         3.7         60
 ===================================  ==========  ==========  ======
 
-The SRAM groups' figures did not change.
+The SRAM groups' skew rose by 1.7 to 1.8 ps at SS against the release run
+of 1.1 (the input buffer's from 32.3 to 34.0 ps, for example) and did not
+change at FF.
 
 Proofs and scan
 ---------------

@@ -31,3 +31,4 @@ place-spares-11x6,2026-12-21,aee3a8c,3,placement,89336,,,,,,,2026-12-21-spares.r
 signoff-spares-first,2026-12-21,aee3a8c,3,sign-off,89336,,,,,,14894,2026-12-21-spares.rst
 record-1.1,2026-12-21,fdf37ca,3,sign-off,89336,46.9,0,6.5,,0,14899,2026-12-21-spares.rst
 release-1.1,2026-12-21,e4b6e59,3,sign-off,89336,46.9,0,6.5,0,0,14899,2026-12-21-release-1.1.rst
+record-1.2,2026-12-21,2014aa7,3,sign-off,88775,46.9,0,4.5,0,0,14899,2026-12-21-eco-rev2.rst
