@@ -423,6 +423,16 @@ Size
 The spares are no part of the function. The synthesized cell count and the
 size choice leave them out, and the README, this document and the
 integration notes count them apart (cells, area and share of the core).
+On the layout of release 1.1 (run record "Release run of 1.1"):
+
+==============================  =============================================
+spare cells                     1,160 in 58 islands (174 registers)
+area                            156.4 um2
+share of the standard cells     1.16% of 100,382 cells, 1.05% of their area
+share of the core               0.33% of 46,873 um2
+farthest row point              17.1 um from an island
+==============================  =============================================
+
 ``make handoff`` writes the spare map, a table of every spare's island,
 instance, master, place and tie net, which a fix reads to pick its cells.
 
