@@ -1,5 +1,6 @@
-# Synthesis of the tni block. Words: key=value (top, engines, files, libs,
-# macro_libs, lefs, sdc, out, threads).
+# Synthesis of the tni block and of the hardened solver engine. Words:
+# key=value (top, engines, files, libs, macro_libs, lefs, sdc, out, threads,
+# and blackbox for a module that stays an instance).
 
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
@@ -28,8 +29,17 @@ set_dont_use {
   DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 }
 
-# design
-read_rtl -top $option(top) -parameter ENGINES=$option(engines) $option(files)
+# design; a hardened engine stays a black box at the top
+set read_options [list -top $option(top)]
+if {[info exists option(engines)] && $option(engines) ne ""} {
+  lappend read_options -parameter ENGINES=$option(engines)
+}
+if {[info exists option(blackbox)] && $option(blackbox) ne ""} {
+  foreach module $option(blackbox) {
+    lappend read_options -blackbox $module
+  }
+}
+read_rtl {*}$read_options $option(files)
 
 # Every RTL register stays under its own name, and none is swapped for its
 # complement, so the later checks can pair them.
@@ -38,10 +48,22 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # one level per unit, so that every cell carries its unit's path
-set_keep_hierarchy {
-  tni_clk_rst tni_regs tni_re_in tni_pilot tni_corr tni_engine tni_accum
-  tni_rank tni_res_out
+if {$option(top) eq "tni_engine"} {
+  set kept_units {tni_engine_seq tni_engine_mac tni_engine_rsqrt}
+  set units {u_seq u_mac u_rsqrt}
+} else {
+  set kept_units {
+    tni_clk_rst tni_regs tni_re_in tni_pilot tni_corr tni_engine tni_accum
+    tni_rank tni_res_out
+  }
+  set units {
+    u_re_in u_pilot u_corr g_engine u_accum u_rank u_res_out u_regs u_clk_rst
+  }
 }
+if {[info exists option(blackbox)]} {
+  set kept_units [lmap unit $kept_units {expr {$unit in $option(blackbox) ? [continue] : $unit}}]
+}
+set_keep_hierarchy $kept_units
 
 read_sdc -read_dir /opt/signoff $option(sdc)
 
@@ -63,9 +85,6 @@ write_netlist -flat -paths $out/$option(top).v
 write_register_record -flat $out/registers.tsv
 
 # cells per unit, by the instance path in the flat netlist
-set units {
-  u_re_in u_pilot u_corr g_engine u_accum u_rank u_res_out u_regs u_clk_rst
-}
 set netlist [open $out/$option(top).v r]
 set counts [dict create]
 set total 0

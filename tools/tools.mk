@@ -22,6 +22,15 @@ synthesize = gatesyn $(SYNTH_SCRIPT) top=tni engines=$(2) out=$(1) \
   "macro_libs=$(MACRO_LIBS)" "lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
   sdc=$(FUNC_SDC) > $(1)/synth.log 2>&1
 
+# synthesis of one level of the six-engine derivative
+# $(call synthesize_level,OUT_DIR,TOP,ENGINES,RTL_FILES,SDC,BLACKBOXES,MORE_MACRO_LIBS)
+# A black box without a Liberty view gets the synthesis's own guesses for its
+# pin times.
+synthesize_level = gatesyn $(SYNTH_SCRIPT) top=$(2) "engines=$(3)" "blackbox=$(6)" \
+  out=$(1) threads=$(SYNTH_THREADS) "files=$(4)" "libs=$(SYNTH_LIBS)" \
+  "macro_libs=$(MACRO_LIBS) $(7)" "lefs=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+  sdc=$(5) > $(1)/synth.log 2>&1
+
 # place and route: OpenROAD's command line and Tcl
 PNR_THREADS ?= 4
 PNR ?= laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
