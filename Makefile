@@ -64,6 +64,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include eco/eco.mk
 -include eco/layout.mk
+-include derivative/derivative.mk
 
 .PHONY: all synth equiv equiv-routed bumps signoff-bench signoff-early lock clean-synth
 

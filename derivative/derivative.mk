@@ -1,0 +1,49 @@
+# Six-engine derivative (release 2.0): the engine hardened once as
+# tni_engine and placed six times in the top, tni6. rtl/, tb/ and tests/ stay
+# as released, and the derivative's sources are a patched copy.
+
+TNI6_DIR := $(BUILD)/tni6
+TNI6_SRC := $(TNI6_DIR)/src
+TNI6_PATCHES := eco/rev2-rtl.patch eco/rev2-bench.patch derivative/engines6.patch
+TNI6_BASE := $(shell find rtl tb tests model -type f -not -name '*.pyc')
+TNI6_ENGINES := 6
+
+ENGINE_DIR := $(BUILD)/tni_engine
+ENGINE_MODULES := tni_pkg tni_rf_128x64 tni_clock_gate tni_engine_pkg \
+  tni_engine_mult tni_engine_mac tni_engine_rsqrt tni_engine_seq tni_engine
+tni6_rtl_files = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/tni6.json'))['files']))")
+engine_rtl_files = $(foreach module,$(ENGINE_MODULES),$(TNI6_SRC)/rtl/$(module).sv)
+
+ENGINE_FUNC_SDC := constraints/engine_func.sdc
+ENGINE_SHIFT_SDC := constraints/engine_shift.sdc
+
+.PHONY: tni6-src tni6-synth engine-synth
+
+tni6-src: $(TNI6_SRC)/.applied
+
+# The copy is made afresh whenever a patch or a base file changes. A patch
+# must apply exactly (no fuzz), so that a change of the base stops here.
+$(TNI6_SRC)/.applied: $(TNI6_PATCHES) $(TNI6_BASE) derivative/derivative.mk
+	rm -rf $(TNI6_SRC)
+	mkdir -p $(TNI6_SRC)
+	cp -r rtl tb tests model $(TNI6_SRC)
+	for patch in $(TNI6_PATCHES); do \
+	  patch -p1 -s -F 0 --no-backup-if-mismatch -d $(TNI6_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+# synthesis of the engine alone
+engine-synth: $(ENGINE_DIR)/synth/tni_engine.v
+
+$(ENGINE_DIR)/synth/tni_engine.v: $(TNI6_SRC)/.applied $(ENGINE_FUNC_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(@D)
+	$(call synthesize_level,$(@D),tni_engine,,$(engine_rtl_files),$(ENGINE_FUNC_SDC),,)
+	cat $(@D)/unit_cells.txt
+
+# synthesis of the top with the engine as a black box
+tni6-synth: $(TNI6_DIR)/synth/tni.v
+
+$(TNI6_DIR)/synth/tni.v: $(TNI6_SRC)/.applied designs/tni6.json $(FUNC_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(@D)
+	$(call synthesize_level,$(@D),tni,$(TNI6_ENGINES),$(tni6_rtl_files),$(FUNC_SDC),tni_engine,)
+	cat $(@D)/unit_cells.txt
