@@ -568,3 +568,88 @@ what the finding asks, the fix below is to the plan's text.
        ``ECO_BASE_RENEW=1`` is given. The recorded checksum is that of the
        release 1.1 layout.
      - ``make eco-base-checksum`` (refused); base check of ``make eco``
+
+Six-engine derivative review
+----------------------------
+
+The plan of the six-engine derivative (specification, section "Six-engine
+derivative") was reviewed once before design work, by one reviewer who had
+the requirements, the plan and the draft limits of both levels. No covering
+run has run yet, and the last column names the run that must cover each
+row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - high
+     - Kept as in the flat block, the floorplan gives the engines a span of
+       about 128 um (from 8 um past the accumulator row to 16 um before the
+       C/I buffers) in a core of about 341 x 171 um, 21,800 um2, while six
+       rigid engine outlines at 63% need about 23,300 um2 before halos and
+       channels. A die grown to make room would then be locked below 63%.
+     - The top is floorplanned first with the engines as rigid rectangles,
+       and the engine's shape follows. The accumulator row starts at the
+       west edge and the input buffer and pilot ring stand along the north
+       edge from the north-west corner, which leaves a field of 164 um for
+       two rows of three engines of 51.84 x 75.06 um. The outline comes from
+       the frozen netlists by the 63% rule and is never grown for room.
+     - floorplan check of ``tni6`` (``make tni6-check-floorplan``, engines
+       in the field with their halos and 63% overall); outline in the
+       physical document, section "Six-engine derivative"
+   * - D2
+     - high
+     - The engine's limits allow signals up to M7 while the top crosses the
+       engines on M6 and M7. An engine routed on M6 or M7 would pass its own
+       sign-off and block the 1,776 result wires only when the top is
+       routed.
+     - Not changed in the limits, which keep the specification's M7 bound
+       at both levels. The engine routes on M1 to M5, and the split is
+       proven before the engine is closed by two trial routes. If either
+       fails, the top leaves channels between the engines.
+     - trial route of one engine on M1 to M5 (``make engine-route``); trial
+       global route of the top with the engine's abstract (``make
+       tni6-trial-route``)
+   * - D3
+     - high
+     - Scan ports added to the engine only at layout are missing from its
+       RTL, while a hardened block's RTL must carry every signal pin of its
+       LEF. The top's macro check and the engine's own RTL check fail, and
+       the derivative's RTL freezes at its start.
+     - The derivative's patch gives ``tni_engine`` a scan input and a scan
+       output for each of its two segments before the freeze, with
+       ``scan_out`` tied low in the RTL as the top's own are. ``tni.sv``
+       connects them, and both levels list them as inserted at layout.
+     - sign-off ``macros`` at ``tni6``; sign-off ``rtl`` and ``equiv`` at
+       ``tni_engine``
+   * - D4
+     - medium to high
+     - A 110 ps engine tree cannot give the two-port buffers their lead. A
+       gate copy and the buffer's driver put their clock pins about 45 ps
+       after the engine's pin, so at FF the buffers come about 34 ps late
+       (0.55 x 45 + 70 ps against 0.55 x 110 ps). The flat block's buffers
+       at 30 ps late had 68.3 ps of skew at FF.
+     - The lead sets the engine's insertion, about 135 ps or more at SS,
+       which leaves the buffers about 20 ps early at SS and 20 ps late at
+       FF, as in the flat block. The top takes the engines' clock pins off
+       its trunk ahead of the taps, so that they see the clock at about
+       195 ps.
+     - the engine's clock report at SS and FF before the top's tree (``make
+       engine-clock-report``); the two-level clock report (``make
+       tni6-clock-report``)
+   * - D5
+     - medium
+     - The size check allows 1.5 times ``cells``, so the top's ceiling of
+       98,000 lets its netlist reach 147,000 cells, and a top synthesized
+       with the engines left flat (126,813 cells) passes, above the 110,000
+       cells that one level can sign off.
+     - The ceilings stay at twice each level's count, the rule of R11. A
+       locked goal holds the top's synthesized netlist at or below 110,000
+       cells. The frozen netlist has 50,441.
+     - sign-off ``size`` and ``goals`` at ``tni6``

@@ -109,7 +109,8 @@ address     name              access  fields
 0x004       ``CTRL``          WO      ``[0] COMMIT``, ``[1] SOFT_RESET``: write 1 to act; reads as 0
 0x008       ``STATUS``        RW1C    ``[0] FRAMING``, ``[1] ABORTED``, ``[2] DROPPED`` (sticky, write 1
                                       to clear); ``[8] QUEUE_FULL``, ``[9] RESETTING`` (read only)
-0x00C       ``CONFIG``        RO      ``[3:0] ENGINES``
+0x00C       ``CONFIG``        RO      ``[3:0] ENGINES``, the number of solver engines (3 in releases 1.x, 6 in
+                                      the six-engine derivative)
 0x010       ``WINDOW_TILES``  RW      ``[8:0]`` tiles a window, 1 to 256; 0 and values above 256 act as 256
 0x014       ``DELTA``         RW      ``[14:0]`` diagonal loading D (A = G + D/64 I); values above 24,576
                                       act as 24,576
@@ -173,3 +174,21 @@ tuser beat and a full window queue             the beat waits (``tready`` low) u
 soft reset and a pending result beat           the beat stays as it is until taken; then an abort beat if the
                                                packet is open (specification, soft reset of the output)
 =============================================  ==============================================================
+
+Six-engine derivative
+---------------------
+
+The six-engine derivative (release 2.0, level ``tni6``) has the ports,
+budgets and register map of this document, at register revision 2. What is
+seen at them differs in these ways only:
+
+* ``CONFIG.ENGINES`` reads 6, so software can tell the derivative apart.
+* In sustained operation the block takes a tile every 176 cycles or fewer,
+  against about 350 with three engines, so a source that sends at a given
+  rate meets backpressure later. Tile ``s`` still goes to engine
+  ``s mod ENGINES``, and results still commit in tile order.
+* The scan chains run through the engines' segments as well, and a chain
+  holds up to about 1,555 flops, against 1,132 in release 1.2.
+
+The engines' own ports lie inside the block. The specification's section
+"Six-engine derivative" gives them.

@@ -7,7 +7,9 @@ take the synthesized netlist to a placed database in two stages, and the
 clock tree and routing stages continue from there. They use OpenROAD's
 commands and variables only, and ``tools/README.rst`` says which tool runs them.
 The specification's section "Physical plan" sets the targets. This document
-derives the sizes and margins that the scripts use.
+derives the sizes and margins that the scripts use. The six-engine
+derivative of release 2.0 is built in two levels, and its own section at the
+end covers both.
 
 Stages
 ------
@@ -806,3 +808,397 @@ which ``make eco`` does not run.
 
 The run record "Register revision 2 as a metal-only ECO" gives the figures
 and the checks shown failing on wrong inputs.
+
+Six-engine derivative
+---------------------
+
+The derivative of release 2.0 is built in two levels: the solver engine
+``tni_engine``, hardened once, and the top ``tni6``, which places it six
+times beside the correlator, the accumulator and the 16 SRAMs of the rest of
+the block. The specification's section "Six-engine derivative" sets the
+partition, the ports and the targets. This chapter derives the outlines,
+the floorplans, the grid, the clock and scan plans across the levels, and
+the engine's port budgets. The scripts of both levels are in
+``derivative/`` (``engine/`` and ``top/``), and, like the flat block's,
+they use OpenROAD's commands and variables only.
+
+Stages of both levels
+~~~~~~~~~~~~~~~~~~~~~
+
+``ENGINE_DIR`` (``$(BUILD)/tni_engine`` by default) holds the engine's
+layout, and the top's layout takes the engine's views from
+``$(ENGINE_DIR)/views``. ``TNI6_DIR`` is ``$(BUILD)/tni6``. The engine's
+flow runs on four threads and the top's on six, with eight for the top's
+detailed route.
+
+===========  ==================  =================================  ==============================================
+level        stage               make target                        results
+===========  ==================  =================================  ==============================================
+both         sources             ``tni6-src``                       ``$(TNI6_DIR)/src``, the patched copy
+engine       synthesis           ``engine-synth``                   ``synth/tni_engine.v``
+engine       floorplan           ``engine-floorplan``               ``pnr/1_floorplan.odb`` and ``.def``,
+                                                                    ``reports/floorplan.rpt``
+engine       placement           ``engine-place``                   ``pnr/2_place.odb`` and ``.def``, the segments
+engine       clock tree          ``engine-cts``                     ``pnr/3_cts_tree.odb``, ``pnr/3_cts.odb``
+engine       routing             ``engine-route``                   ``pnr/5_droute.odb``, the trial route on M1 to M5
+engine       final               ``engine-final``                   ``pnr/6_final.def`` and ``.gds``
+engine       views               ``engine-views``, ``engine-lef``   ``views/``: LEF, Liberty at SS, TT and FF, GDS,
+                                                                    final netlist, SPEF
+engine       clock report        ``engine-clock-report``            insertion and the buffers' lead at SS and FF
+engine       early sign-off      ``engine-early``                   sign-off's early checks on the placed DEF
+top          synthesis           ``tni6-synth``                     ``synth/tni.v``, the engines as black boxes
+top          floorplan           ``tni6-floorplan``                 ``pnr/1_floorplan.odb`` and ``.def``,
+                                                                    ``clock_taps.tcl``, ``power_sources.toml``
+top          placement           ``tni6-place``                     ``pnr/2_place.odb`` and ``.def``, scan order
+top          trial global route  ``tni6-trial-route``               overflow by layer with the engine's abstract
+top          clock tree          ``tni6-cts``                       ``pnr/3_cts_tree.odb``, ``pnr/3_cts.odb``
+top          routing             ``tni6-route``, ``tni6-droute``    ``pnr/4_route.odb``, ``pnr/5_droute.odb``
+top          final               ``tni6-final``                     ``pnr/6_final.def``, ``.gds`` with the engines'
+top          checks              ``tni6-check-floorplan``,          floorplan and scan rules, sign-off's early
+                                 ``tni6-early``, ``tni6-picture``   checks, ``doc/tni6_layout.png``
+both         own checks          ``tni6-flat-timing``,              flat timing, the two-level clock report and
+                                 ``tni6-clock-report``,             the scan shift through all 16 chains
+                                 ``tni6-scan``
+both         testbench           ``tni6-bench``, ``engine-bench``,  sign-off's testbench groups on the copy, the
+                                 ``tni6-xprop``                     four-state reset check
+===========  ==================  =================================  ==============================================
+
+The results are under ``$(ENGINE_DIR)`` and ``$(TNI6_DIR)``. Each level is
+signed off alone, the engine first.
+
+Outlines
+~~~~~~~~
+
+The outlines follow the rule of section "Outline", from the frozen netlists
+of both levels: standard cells as synthesized, 0.0729 um2 of scan allowance
+for each flop (``DFFHQNx1`` to ``SDFHx1``), and the macros by their LEF area.
+The engine counts at the top as its whole outline.
+
+=======================================  ===========================================
+engine                                   figure
+=======================================  ===========================================
+standard cells (12,901)                  1,735.6 um2
+scan allowance (2,112 flops)             154.0 um2
+two-port buffers (2 x 8.36 x 33.6 um)    561.8 um2
+sum                                      2,451.4 um2
+outline at 63%                           3,891.1 um2
+=======================================  ===========================================
+
+The engine's shape comes from the top. Two rows of engines and a channel of
+about 21 um between them fill the top's core height of 171.18 um, so an
+engine is 278 rows (75.06 um) tall. Its width is the area over that height,
+3,891.1 / 75.06 = 51.839 um, which rounds up to 960 whole sites, 51.84 um.
+The outline of 51.84 x 75.06 um (3,891.1 um2) is the engine's die, and its
+contents fill it to 63.0%. The channel is then 171.18 - 2 x 75.06 =
+21.06 um.
+
+=======================================  ===========================================
+top                                      figure
+=======================================  ===========================================
+standard cells (50,435 and 6 engines)    7,306.6 um2
+scan allowance (11,124 flops)            810.9 um2
+SRAMs (4 x 351.1, 6 x 702.2,             14,044.8 um2
+6 x 1,404.5)
+sum over 0.63                            35,178.3 um2
+six engine outlines                      23,346.7 um2
+core area                                58,525.0 um2
+core height                              sqrt(58,525.0 / 2) = 171.06 um, rounded up to
+                                         634 rows, 171.18 um
+core width                               2 x 171.18 = 342.36 um, 6,340 sites
+die, 2.16 um each side                   346.68 x 175.50 um
+=======================================  ===========================================
+
+Over both levels the cells, scan allowance and macros fill 36,870.7 um2 of
+the 58,605.2 um2 core, 62.9%, and the top's own share fills 62.9% of the
+core outside the engines. The trial flat netlist with six engines gave a
+core of 341.33 x 170.64 um (section "Outline"), so the two-level outline is
+0.3% larger in each direction. ``floorplan.tcl`` of each level prints the
+sums for the netlist that it reads, and the top's keeps the frozen core.
+
+Floorplan of the engine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's rows run from one row above the south edge to two rows below
+the north edge, where the pins stand, so the core is 51.84 x 74.25 um and
+the contents fill 63.7% of it. The two buffers stand in one column against
+the west edge with their M4 pins facing east toward the logic, the factor
+buffer at the bottom (MY) and the matrix buffer above it. The matrix buffer
+takes the record words, so it stands at the top of the column, below the
+record pins. It is turned by 180 degrees (R180), which keeps its pins east
+and brings both buffers' clock pins to the middle of the column, beside
+each other and near the clock gate. The buffers stand 0.096 um apart, the
+least that their M4 obstructions allow, so no row runs between them. Taps
+stand every 25 um, rows are cut 2 um around the buffers, and row pieces
+shorter than 14 um are dropped, as in the flat block.
+
+Every signal pin is on the north edge, on M5, on every other M5 track
+(0.096 um). The result bus fills the east end, the clock and scan pins
+stand just west of it, and the record pins spread over the rest:
+
+=================================================  ==========================
+pins                                               x from the west edge, um
+=================================================  ==========================
+``rec_*`` (74)                                     0.59 to 21.61
+``scan_in[0]``, ``scan_out[0]``, ``scan_en``,      22.09 to 22.67
+``clk``, ``rst``, ``scan_in[1]``, ``scan_out[1]``
+``res_valid``, ``res_ready``, ``res[293:0]``       22.96 to 51.28
+=================================================  ==========================
+
+The result bus needs 28.3 um at this pitch, so ``clk`` stands at 22.38 um,
+a little west of the edge's middle. The signals route on M2 to M5, and the
+engine draws nothing on M6 or above. Its LEF obstructs M1 to M5 over the
+whole outline except the pins.
+
+Floorplan of the top
+~~~~~~~~~~~~~~~~~~~~
+
+``derivative/top/floorplan.tcl`` finds every macro and engine by master and
+instance name, as the flat block's script does, and places them by these
+rules:
+
+* The input buffer and the pilot ring stand in one row of facing pairs along
+  the north edge, from the north-west corner. The RE pins come in on the
+  west edge below them.
+* The accumulators stand in one row of facing pairs along the south edge,
+  from the west edge. The row starts eight rows up, because the rows along
+  the edge carry the clock root beside the clock pin and the buffers of the
+  south pins.
+* The C/I buffers are stacked at the middle of the east edge, pins west.
+* The engines stand in two rows of three from two halos past the pilot ring,
+  or 14 um of tapped rows past the accumulators, whichever is further east.
+  Engines 0 to 2 are flush with the north edge (MX) and engines 3 to 5 flush
+  with the south edge (R0), so that every engine's pins face the channel.
+  Columns are two halos (4 um) apart on the 0.432 um grid. The script stops
+  if the field comes within a pin channel of the C/I buffers.
+
+With the frozen netlist these rules give:
+
+==========================  ====================================================
+item                        place, um from the die's lower-left corner
+==========================  ====================================================
+engine columns              x 153.79, 209.95 and 266.11, each 51.84 wide
+engine field                x 153.79 to 317.95
+north row (engines 0 to 2)  y 98.28 to 173.34, pins at y 98.28
+south row (engines 3 to 5)  y 2.16 to 77.22, pins at y 77.22
+channel                     y 77.22 to 98.28 (21.06 um)
+C/I buffers                 x 327.46, y 43.20 and 89.23, 9.5 um east of the field
+accumulator row             x 2.16 to 135.54, y 6.48 to 90.48
+north row of SRAMs          x 2.16 to 147.62, y 129.60 to 171.60
+==========================  ====================================================
+
+The record bus (71 bits, and one ``rec_valid`` for each engine) leaves the
+correlator's output stage, which is one register for all six engines, and
+runs east along the channel with its repeaters standing there. The result
+buses leave the engines' result pins and run west to the accumulator. They
+are 6 x 296 = 1,776 wires with ``res_valid`` and ``res_ready``, and at the
+field's west edge all of them cross one line. The channel holds 329 M6
+tracks. Over the two engine rows M6 has 2 x 75.06 / 0.064 = 2,345 tracks,
+of which the top's M6 straps (two of 0.288 um in every 4.32 um, with their
+spacing) take about 18%, leaving about 1,920. So the result buses, the
+record bus and the control wires, about 1,880 in all, need most of M6 over
+the engines near the field's west end, and less further east, where fewer
+buses remain. M7 carries their north-south steps. The trial global route
+shows whether this holds.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The engine routes on M1 to M5 (``max_route_layer`` M5 in its settings), and
+the top on M2 to M7, crossing the engines on M6 and M7 only. The locked
+limits keep the specification's M7 bound at both levels, so these two runs
+prove the split before the engine is closed:
+
+* the trial route of one engine, the engine's own detailed route on M1 to
+  M5 (``make engine-route``), which must finish with no router violation,
+  and
+* the trial global route of the placed top with the engine's abstract
+  (``make tni6-trial-route``), which reports the overflow by layer and the
+  layers that the buses take over the engines.
+
+If either fails, the split changes and the top leaves channels between the
+engines.
+
+Power grid across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine's grid ends on M5. It has followpins on M1 and M2 and straps of
+0.12 um on M5 at a pitch of 2.16 um, one VDD and one VSS in each pitch, 24
+of each over the engine's width. The straps are the engine's supply pins,
+and they also cross the buffers' M4 supply rails, which joins the buffers.
+
+The top's grid is the flat block's (section "Power grid") over its own
+cells and SRAMs. Over each engine a macro grid draws the top's M6 straps
+(0.288 um at 4.32 um), with vias down to the engine's M5 straps wherever they
+cross and up to M7. The top draws no M1, M2 or M5 over an engine, whose
+abstract obstructs those layers, and its M6 to M9 cross the engines as they
+cross the rest of the core. The micro-bumps and their feed points are those
+of the flat block, on a 40 um checkerboard over the larger die, and
+``pdn.tcl`` writes them to ``power_sources.toml`` for sign-off.
+
+The 3% drop is shared, since the drops of the levels add: 12.6 mV (2.0%)
+for the top's grid down to the engines' M5 straps, and 6.3 mV (1.0%)
+inside the engine. The engine's drop analysis feeds its grid at its M5
+straps, where the top's vias land.
+
+Clock tree across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine builds its own tree below its clock pin, to a fixed insertion.
+The clock gate stands at the root. The two-port buffers take their clock
+from copies of the gate at their clock pins, as the flat block's engine
+buffers do (section "Clock tree" of the specification), so that their pins
+arrive about 45 ps after the engine's clock pin at SS. The registers are
+balanced to about 135 ps or more after the pin, which gives the buffers
+their 90 ps lead at SS, with 70 ps of modelled internal delay:
+
+=============================  ============  ============
+figure (ps)                    SS            FF (x 0.55)
+=============================  ============  ============
+engine's registers             135           74.3
+buffers' clock pins            45            24.8
+buffers with 70 ps internal    115           94.8
+buffers against registers      -20           +20.5
+=============================  ============  ============
+
+The engine's clock report (``make engine-clock-report``) measures both at
+SS and FF before the top's tree is built, and the engine's timing views
+carry the insertion as the clock pin's latency.
+
+The top's trunk follows the flat block's. A root buffer stands at the clock
+pin in the south-west corner, and the trunk runs north on M7 to the spine,
+where the band between the accumulators and the north row of SRAMs meets the
+channel, and east on M6 along it. Four taps serve the west part (two), the
+channel and the east end by the C/I buffers. Each engine's clock pin is a
+macro sink that must see the clock at about 195 ps at SS, so that the
+engine's registers land with the top's at about 330 ps. Like the flat block's
+engine gates, the six pins hang on the trunk ahead of the taps. Both levels'
+parts are tree delay, so they scale alike from SS to FF. The two-level
+clock report (``make tni6-clock-report``) reads each level's final netlist
+and parasitics and holds insertion (380 ps for ``clk``, 450 ps for
+``ctl_clk``) and skew (60 ps) over every register and SRAM sink of both
+levels, by macro group and by engine, at SS and FF.
+
+Scan across the levels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine swaps its flops for their scan twins after the floorplan, as
+the flat block does, and stitches them by place after the first global
+placement into two segments of 1,056 flops, from ``scan_in[k]`` to
+``scan_out[k]``. The RTL ties ``scan_out`` low, and the flow rewires it to
+the last flop of each segment. Every flop inverts, so a segment of even
+length gives ``scan_out`` the bit that was shifted in.
+
+The top stitches its own 11,124 scan flops into 16 chains on its pins, as
+the flat block does, and treats each engine segment as a block of 1,056
+flops between ``g_engine[e].u_engine/scan_in[k]`` and ``scan_out[k]``. The
+475 ``ctl_clk`` flops keep one chain. The twelve segments go into twelve
+different ``clk`` chains, and the 10,649 other top flops fill the 15
+``clk`` chains to 1,554 or 1,555 flops each, so the longest chain sets a
+load of 1,555 shifts. The engines' ``scan_en`` pins join the top's
+``scan_en`` net. The scan order lists each chain with the engine segments
+in place, and ``make tni6-scan`` shifts a pattern through all 16 chains of
+the two-level netlist.
+
+Port budgets
+~~~~~~~~~~~~
+
+The engine's port budgets (specification, section "Six-engine derivative")
+come from the top's wire lengths. Each budget is the top's side of the
+cycle, and the engine keeps the rest, 952 - 28.56 - budget ps, for its own
+path and the capturing register's setup.
+
+*Wire delay.* The routed layout of release 1.1 (commit fdf37ca) has 148
+repeater stages of 60 um or more that drive a single load and run at least
+70% of their wire on M6 and M7. Timed at SS with its extracted parasitics
+and the constraints' derates, from the repeater's input to the load's pin:
+
+======================  ======  ============  =============  ================
+repeater                stages  median span   median delay   delay per mm
+======================  ======  ============  =============  ================
+BUFx6f to BUFx16f       48      139 um        74.5 ps        0.54 ns (0.48 to
+                                                             0.66)
+BUFx2 to BUFx5          100     98 um         94.2 ps        0.98 ns (0.91 to
+                                                             1.09)
+======================  ======  ============  =============  ================
+
+The figures in parentheses are the quartiles. We take 0.55 ns/mm for a
+route that the repair buffers strongly and 1.0 ns/mm for one that it
+leaves on small repeaters.
+
+*Distances.* The top's placer is free to put the correlator's output stage,
+the accumulator's capture registers and the reset register. In the flat
+layout it put all three within about 25 um of each other near the engines,
+so we take them at the channel's west mouth (x 153.8, y 87.75 um). From
+there to the farthest pin of each group (Manhattan, the same for the north
+and south engine of a column):
+
+=============  ===========  ===========  ===========
+column         ``rec_*``    ``res``      ``rst``
+=============  ===========  ===========  ===========
+west           32 um        62 um        33 um
+middle         88 um        118 um       89 um
+east           145 um       174 um       145 um
+=============  ===========  ===========  ===========
+
+*Logic on the receiving side.* The flat layout of release 1.1 also shows
+how long the logic behind each boundary takes, from the first cell of the
+receiving unit to the capturing register's D pin, at SS:
+
+===========================================================  ============
+path                                                         logic
+===========================================================  ============
+``rec_valid`` into the engine's sequencer (``rec_free``)     408.5 ps
+``res`` into the accumulator's exponent mask                 360.3 ps
+``res_valid`` into the accumulator's capture enables         451.9 ps
+``rec_ready`` into the correlator's output stage enables     498.8 ps
+``rec_free`` into the correlator's engine choice             362.6 ps
+``rst`` through the engine's reset logic                     280.8 ps
+===========================================================  ============
+
+These paths had 150 to 330 ps of slack in the flat layout, so repair never
+worked on them, and the figures are upper estimates.
+
+*Budgets.* With 70 ps of clock-to-output and 40 ps of setup for a scan flop
+at SS, 25 ps for the AND gate with ``rst``, and the wire at 0.55 to
+1.0 ns/mm to the east column:
+
+======================  ======  ===============  =============  =============  ==========================
+port                    budget  top's side       engine's side  engine needs   follows
+======================  ======  ===============  =============  =============  ==========================
+``rec_addr``,           500     150 to 215       423            one gate and   yes
+``rec_data``,                                                   setup
+``rec_last``
+``rec_valid``           500     150 to 215       423            about 450      no, about 25 ps short inside
+``rst``                 300     150 to 215       623            about 320      yes, if the engines' reset
+                                                                               branch starts near the channel
+``rst`` to the three    300     (as above)       123            about 70       yes
+outputs                 and
+                        500
+``res_ready``           500     190 to 270       423            two gates      yes
+                                                                and setup
+``res``                 550     495 to 575       373            about 60       only up to the middle column
+``res_valid``           500     590 to 665       423            about 95       no, 90 to 165 ps short outside
+``rec_ready``           500     620 to 685       423            about 95       no, 120 to 185 ps short outside
+``rec_free``            500     485 to 550       423            about 95       only up to the middle column
+``scan_in``,            400     idle, ``func``   523            a flop's SI    yes
+``scan_out``                                                    or QN
+======================  ======  ===============  =============  =============  ==========================
+
+The inputs follow with room, except ``rec_valid``, whose path into the
+sequencer's half state took 408.5 ps in the flat layout against the 383 ps
+that a 500 ps budget leaves before setup. The outputs into the top's wide
+enable fanouts do not follow at the far columns. For every port the sum of
+both sides fits the cycle, so the split, not the path, is in question.
+Moving it has one limit. ``rst`` passes one AND gate to ``rec_ready``,
+``rec_free`` and ``res_valid``, so the budget of ``rst``, the gate and the
+budget of those outputs must stay within 923.44 ps together. An output
+budget of 650 ps would leave ``rst`` about 200 ps, which a reset branch of
+its own for the engines, starting at the channel, can meet. The top's placed timing
+with the engine's timing views and the flat timing across both levels
+(``make tni6-flat-timing``) decide these splits, since they time the real
+paths on both sides of the pins.
+
+In ``shift`` every engine port has 4 ns, as the top's own ports do. The
+engine keeps 6 ps of hold margin at its ports, with a minimum input delay
+of 0, because hold inside a block comes out 4 to 6 ps worse in flat timing
+than alone.

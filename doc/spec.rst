@@ -46,7 +46,8 @@ is ``tile_interval x ENGINES <= 1056``. The plan's 6 engines were estimated at
 88,000 cells, but the first full synthesis gave 129,000 at 6, 101,000 at 4
 and 90,000 at 3 (run record "First full-size synthesis"), so the block is
 built with 3, the count nearest 88,000. Its tile interval is about 350
-cycles.
+cycles. The six-engine derivative of release 2.0 builds 6 engines in two
+levels (section "Six-engine derivative").
 
 A *tile* is 32 input beats of two REs. A *window* is ``WINDOW_TILES``
 consecutive tiles (1 to 256) whose per-cell energies are summed for ranking.
@@ -706,3 +707,261 @@ Scan
 Full scan with 16 chains stitched by location, ``ctl_clk`` flops on chains of
 their own, and no chain ending on the reset synchronizer. Shift runs at
 100 MHz on ``clk`` with the divider gate held open by ``test_mode``.
+
+Six-engine derivative
+---------------------
+
+Release 2.0 builds the specification's own configuration, six solver
+engines and 28 SRAMs, which takes a tile every 176 cycles, twice the rate of
+the three-engine block. Its flat netlist is about 129,000 cells, above the
+110,000 that one level can sign off on our machine, so the engine is
+hardened once as the partition ``tni_engine`` and placed six times in the
+top, level ``tni6`` (module ``tni`` with ``ENGINES`` = 6). The function,
+the ports and the register map are those of register revision 2 above, and
+``CONFIG.ENGINES`` reads 6, so software can tell the derivative apart.
+
+=========================  ===================================================================
+item                       name
+=========================  ===================================================================
+partition                  ``tni_engine``, configuration ``signoff/tni_engine.toml``
+top                        ``tni6``, module ``tni``, configuration ``signoff/tni6.toml``
+engine instances           ``g_engine[0..5].u_engine``
+clocks                     ``clk`` at both levels, ``ctl_clk`` at the top only
+modes                      ``func`` and ``shift`` at both levels
+=========================  ===================================================================
+
+Sources
+~~~~~~~
+
+The derivative is register revision 2 with ``ENGINES`` = 6 as the RTL's
+default, because sign-off's testbench takes the RTL's defaults. rtl/, tb/
+and the flow of releases 1.x stay as they are, so that a clean checkout
+still rebuilds releases 1.1 and 1.2 to their recorded checksums.
+``make tni6-src`` builds the derivative's sources in a copy: the released
+RTL, testbench, tests and model, with the two revision 2 patches in eco/
+and one patch of the derivative's own applied in turn. That patch sets the
+default and gives the engine its scan ports. A patch must apply exactly,
+so a change of the base stops the build. The derivative's RTL froze when
+it started, and any later change to it is one more patch that gives its
+reason (a report, a review finding or a failing test).
+
+``make engine-synth`` and ``make tni6-synth`` synthesize the two levels
+from the copy. The top is synthesized with the engine as a black box. These
+first netlists are the frozen ones:
+
+=====================  ==============  ==============================================
+figure                 ``tni_engine``  ``tni6``
+=====================  ==============  ==============================================
+cells                  12,901          50,441 (six of them the engines)
+flops                  2,112           11,126 (11,124 scan flops and the reset
+                                       synchronizer)
+cell area              1,735.6 um2     7,306.6 um2
+macros                 2 x 128x64      16 SRAMs, 14,044.8 um2
+                       two-port,
+                       561.8 um2
+=====================  ==============  ==============================================
+
+Partition
+~~~~~~~~~
+
+The engine holds its sequencer, MAC, reciprocal square root, clock gate
+and its two 128x64 two-port buffers. The correlator, the accumulator and
+the reset synchronizer stay at the top. The engine's ports are those of its RTL,
+plus one scan input and one scan output for each of its two scan segments,
+which the derivative's patch adds and ties low in the RTL. The result
+``res`` is the tile result of the unit boundaries above: 16 energies of 16
+bits, ``xe``, ``mt``, ``xt``, the tile index and the first and last flags,
+294 bits in all.
+
+=============  ===  =====  ====================================================  ==============================================
+port           dir  width  inside the engine                                     gates between the pin and a register
+=============  ===  =====  ====================================================  ==============================================
+``clk``        in   1      the clock gate and the engine's own tree              (clock)
+``rst``        in   1      every control register's synchronous reset, the       one gate to each of the three outputs,
+                           clock gate's enable, and the outputs ``rec_ready``,   2 to 9 to the 263 reset registers, 3 to the
+                           ``rec_free`` and ``res_valid``                        clock gate's enable
+``scan_en``    in   1      the clock gate's test enable, every scan flop's SE    (held by case analysis)
+``rec_valid``  in   1      with ``rec_ready``, the load of the record stage and  about 4 to the record stage (the enable
+                           the start of a record in the sequencer, and the       fanout), up to 8 to the sequencer's half
+                           clock gate's enable                                   state, one OR gate to the clock gate's enable
+``rec_addr``   in   6      the record stage                                      one (the stage's load multiplexer)
+``rec_data``   in   64     the record stage                                      one
+``rec_last``   in   1      the record stage and ``rec_open``                     one
+``rec_ready``  out  1      ``rec_ready_q`` and not ``rst``                       one
+``rec_free``   out  1      the sequencer's ``rec_free`` and not ``rst``          one, and two inverters
+``res_valid``  out  1      ``res_valid_q`` and not ``rst``                       one
+``res_ready``  in   1      the next state of ``res_valid_q``                     one, and an inverter
+``res``        out  294    the result registers                                  none (an inverter for the flops' QN)
+``scan_in``    in   2      SI of each segment's first flop, once stitched        none
+``scan_out``   out  2      tied low in the RTL, QN of each segment's last flop   none
+                           in the layout
+=============  ===  =====  ====================================================  ==============================================
+
+The gate counts are those of the frozen netlist. Most ports meet a register
+through one gate, so they cost the boundary little beyond wire. Two do not.
+``rst`` is folded into the next-state logic of the reset registers, and it
+passes one AND gate on its way to ``rec_ready``, ``rec_free`` and
+``res_valid``, so a path runs straight through the engine from ``rst`` to
+those outputs. ``rec_valid`` starts a record in the sequencer through
+``rec_accept``, and it enters the clock gate's enable, where it is checked
+against the gate's own clock, which leads the engine's registers. The port
+budgets below allow for both.
+
+Outlines and pins
+~~~~~~~~~~~~~~~~~
+
+Both outlines come from the frozen netlists by the 63% rule of section
+"Outline", with the engine counted at the top as its whole outline. The
+physical document's section "Six-engine derivative" gives the computation.
+
+============  =========================  ================================  ===========
+level         core                       die                               utilization
+============  =========================  ================================  ===========
+tni_engine    51.84 x 75.06 um           the outline itself                63.0%
+              (960 sites by 278 rows)
+tni6          342.36 x 171.18 um (2:1)   346.68 x 175.50 um                62.9% over
+                                                                           both levels
+============  =========================  ================================  ===========
+
+The top's pins are those of the flat block, with their layers and edges
+(section "Placement" above). Every signal pin of the engine stands on its
+north edge, so that the pins of both rows face the channel between them.
+
+==========  ======  =====  =============================================================================
+level       edge    layer  pins
+==========  ======  =====  =============================================================================
+tni_engine  north   M5     ``rec_*`` in the west part, then ``clk`` with ``scan_in``, ``scan_out``,
+                           ``scan_en`` and ``rst`` beside it, then ``res_valid``, ``res_ready`` and
+                           ``res`` in the east part, at least two M5 tracks (0.096 um) apart
+tni_engine  others         none (the supply comes out as M5 straps)
+tni6        west    M4     ``s_axis_re_*``
+tni6        east    M4     ``m_axis_res_*``
+tni6        north   M5     ``s_axil_*`` and ``ctl_phase``, west half
+tni6        south   M5     ``clk`` at the south-west corner, ``rst_n``, ``scan_en``, ``test_mode``,
+                           ``scan_in[15:0]`` and ``scan_out[15:0]``
+==========  ======  =====  =============================================================================
+
+Floorplan of the top
+~~~~~~~~~~~~~~~~~~~~
+
+The top is floorplanned first, with the engines as rigid rectangles, and the
+engine's shape follows from it. The six engines stand in the east part of
+the core in two rows of three. The south row (engines 3 to 5) is flush with
+the core's south edge in R0 and the north row (engines 0 to 2) flush with
+the north edge, mirrored about the x axis (MX), so that between the rows a
+channel of 21.06 um runs east and west at the die's middle. Columns stand
+4 um apart, two halos. The C/I buffers stand at the middle of the east edge,
+east of the engines, with their pins facing west. The west part holds the
+accumulator row on the south edge from the west edge, the input buffer and
+the pilot ring in one row along the north edge from the north-west corner,
+and the top's logic between them. The outline is never grown to make room.
+If the engines do not fit, the arrangement or the engine's shape changes.
+
+The record bus (``rec_addr``, ``rec_data`` and ``rec_last``, 71 bits, and
+one ``rec_valid`` for each engine) leaves the correlator's output stage,
+one register for all six engines, and runs east along the channel to each
+engine's record pins, with its repeaters standing in the channel. The
+engine's own record stage is its first register. The six result buses of
+294 bits, 1,776 wires in all with their ``res_valid`` and ``res_ready``,
+leave the east part of each engine's channel edge and run west along the
+channel and over the engines on M6, with their north-south steps on M7, to
+the accumulator at the west end of the field. The channel alone cannot hold them, which is why
+they cross the engines.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The engine routes its signals on M1 to M5 and brings its supply out as M5
+straps, which its LEF gives as pins. Its LEF obstructs M1 to M5 over the
+whole engine except the pins. The top crosses the engines on M6 and M7, and
+reaches the engines' M5 straps from its own M6 straps and its M8 and M9
+mesh. The locked limits keep the specification's M7 bound at both levels,
+so two runs prove the split before the engine is closed: a trial route of
+one engine on M1 to M5 (``make engine-route``), and a trial global route of
+the top with that engine's abstract (``make tni6-trial-route``). If either
+fails, the top leaves channels between the engines instead.
+
+Port budgets
+~~~~~~~~~~~~
+
+The engine's ports are timed on ``clk`` from the mean clock arrival at its
+registers, with the top's figures for uncertainty, derates, drivers and
+loads. Since both levels land their registers at the same time (below), a
+budget is the time that the top takes on its side of the pin.
+
+===================================  ======  =====  ============
+ports                                dir     func   shift
+===================================  ======  =====  ============
+``rec_valid``, ``rec_addr``,         in      500    4,000
+``rec_data``, ``rec_last``
+``rst``                              in      300    4,000
+``res_ready``                        in      500    4,000
+``res``                              out     550    4,000
+``res_valid``, ``rec_ready``,        out     500    4,000
+``rec_free``
+``scan_in``, ``scan_out``            in/out  400    4,000
+===================================  ======  =====  ============
+
+The figures are in ps, with a minimum of 0 on every port. The engine keeps
+6 ps of hold margin at its ports, because hold inside a block comes out
+4 to 6 ps worse in flat timing than alone. The budgets stand in
+``constraints/engine_func.sdc`` and ``constraints/engine_shift.sdc`` and in
+the engine's own configuration. The physical document's section "Port
+budgets" derives them from the top's wire lengths and says where they are
+tight.
+
+Clock tree of both levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine builds its own tree below its clock pin and clock gate, to a
+fixed insertion that its timing views give the top. The two-port buffers set
+that insertion, not the engine's size. Their clock pins must lead the
+engine's registers by about 90 ps at SS, and a copy of the clock gate and
+the buffer's own driver put them about 45 ps after the engine's clock pin.
+The registers therefore sit about 135 ps or more after the pin at SS. Tree
+delay falls to about 0.55 of itself at FF while the buffers' modelled 70 ps
+does not, so:
+
+===============  ===================  ============================  ==============
+corner           engine's registers   buffers (pin plus 70 ps)      buffers
+===============  ===================  ============================  ==============
+SS               135 ps               45 + 70 = 115 ps              20 ps early
+FF (x 0.55)      74 ps                25 + 70 = 95 ps               20 ps late
+===============  ===================  ============================  ==============
+
+This is the split of section "Clock tree". A 110 ps tree would leave the
+buffers 34 ps late at FF. On the flat block's routed tree FF came at 0.70
+of SS, not 0.55, which would leave them about 7 ps late at FF.
+
+The top treats each engine's clock pin as a macro sink that leads the top's
+registers by the engine's insertion. The six pins hang on the trunk ahead
+of the taps, as the flat block's engine gates do, so that they see the clock
+at about 195 ps at SS and the engine's registers land with the top's at
+about 330 ps. Both parts are tree delay, so they scale alike from SS to FF.
+Insertion at most 380 ps (``clk``) and 450 ps (``ctl_clk``), and skew at
+most 60 ps within each domain, hold over every register and SRAM sink of
+both levels together, at SS and FF. Our two-level clock report
+(``make tni6-clock-report``) measures them on each level's final netlist and
+parasitics.
+
+IR drop across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drops of the levels add, so the 3% static drop (18.9 mV at 0.63 V) is
+shared: 2.0% (12.6 mV) for the top's grid from the micro-bumps down to the
+engines' M5 straps, and 1.0% (6.3 mV) inside the engine from its straps to
+its cells. The top's grid is that of section "Power grid and IR drop", with
+M6 straps over each engine that join its M5 straps. The SRAM and buffer power is the specification's estimate, and the engine's
+power is that of the top's workload.
+
+Scan of both levels
+~~~~~~~~~~~~~~~~~~~
+
+Each engine stitches its 2,112 flops into two segments of 1,056 between
+``scan_in[k]`` and ``scan_out[k]``. The top keeps 16 chains on its own pins
+and stitches the 12 engine segments into 12 different chains. The
+475 ``ctl_clk`` flops keep a chain of their own, as in the flat block, and
+the 15 ``clk`` chains share the other 10,649 top flops and the twelve
+segments, 1,554 or 1,555 flops each. Twelve of them carry one segment and
+about 499 top flops, and three carry top flops alone. Our scan shift check
+(``make tni6-scan``) runs through all 16 chains of the two-level netlist.
