@@ -91,7 +91,8 @@ EQUIV_JOB_LINES = \
   "report_json: report.json"
 
 # equivalence of a routed netlist with the placed one, both of kit cells
-# $(call equivalence_gates,WORK_DIR,PLACED_NETLIST,ROUTED_NETLIST)
+# $(call equivalence_gates,WORK_DIR,PLACED_NETLIST,ROUTED_NETLIST[,TOP])
+# TOP is tni unless given, and tni_engine for the hardened engine.
 # Registers keep their names through the layout, so they are paired one to
 # one and every pin is compared, scan pins and ports included. A copy of a
 # clock gate made by the clock tree must have the same inputs as its gate.
@@ -105,8 +106,8 @@ equivalence_gates = rm -rf $(1) && mkdir -p $(1)/in && \
 
 EQUIV_GATES_JOB_LINES = \
   "input_paths: ['in/placed.v', 'in/routed.v']" \
-  "verilog_design1_top: 'tni'" \
-  "verilog_design2_top: 'tni'" \
+  "verilog_design1_top: '$(or $(4),tni)'" \
+  "verilog_design2_top: '$(or $(4),tni)'" \
   "registers: paired" \
   "cloned_gates: allow" \
   "clock: ['clk']" \
@@ -141,4 +142,63 @@ EQUIV_SYNTH_JOB_LINES = \
   "constants: {scan_en: 0}" \
   "threads: $(EQUIV_THREADS)" \
   "budget_wall_s: $(EQUIV_SYNTH_WALL_S)" \
+  "report_json: report.json"
+
+# equivalence of the hardened engine's netlist with its RTL
+# $(call equivalence_engine,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES)
+# The engine's reset is the top's synchronized one, active high. The scan
+# outputs come off both sides and scan_en is held at 0.
+equivalence_engine = rm -rf $(1) && mkdir -p $(1)/in && \
+  cp -r $(3) $(1)/in/stages && \
+  perl -0777 -pe '$(call drop_scan_out,tni_engine)' $(2) > $(1)/in/net.v && \
+  gatesyn ref --top tni_engine --remove-port scan_out --all-boxes \
+    $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
+    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(4) \
+    > $(1)/ref.log 2>&1 && \
+  printf '%s\n' $(call level_job_lines,tni_engine,{rst: 1}) "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]" \
+    > $(1)/job.yaml && \
+  cd $$(realpath $(1)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; grep -h 'Verdict' eqcheck.log; exit $$status; }
+
+# equivalence of the six-engine top's netlist with its RTL, the engines
+# black boxes compared at their pins
+# $(call equivalence_top6,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES)
+# The layout stitches the engines' scan inputs into the top's chains, where
+# the RTL ties them low. With scan_en held at 0 nothing reads them, so the
+# netlist's copy ties them low again before the proof.
+equivalence_top6 = rm -rf $(1) && mkdir -p $(1)/in && \
+  cp -r $(3) $(1)/in/stages && \
+  perl -0777 -pe '$(call drop_scan_out,tni) $(TIE_ENGINE_SCAN_IN)' $(2) > $(1)/in/net.v && \
+  gatesyn ref --top tni -G ENGINES=6 --blackbox tni_engine --remove-port scan_out --all-boxes \
+    $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
+    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(4) \
+    > $(1)/ref.log 2>&1 && \
+  printf '%s\n' $(call level_job_lines,tni,{rst_n: 0}) "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]" \
+    > $(1)/job.yaml && \
+  cd $$(realpath $(1)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; grep -h 'Verdict' eqcheck.log; exit $$status; }
+
+drop_scan_out = s{(module\s+$(1)\s*\()(.*?)(\);)}{$$1 . join(", ", grep { $$_ ne "scan_out" } split(/\s*,\s*/, $$2)) . $$3}se; \
+  s{\boutput(\s+\[[^\]]*\])?\s+scan_out;}{wire$$1 scan_out;}; \
+  s{^\s*assign\s+scan_out\b[^;]*;\n}{}mg;
+
+TIE_ENGINE_SCAN_IN = s{(\btni_engine\s+\S+\s*\((?:(?!\);).)*?\.scan_in\s*\()((?:[^()]|\([^()]*\))*)(\))}{$$1 . "2'\''b00" . $$3}sge;
+
+level_job_lines = \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(1)'" \
+  "verilog_design2_top: '$(1)'" \
+  "mode: replace" \
+  "reset: $(2)" \
+  "reset_cycles: 8" \
+  "golden_x: dont_care" \
+  "coarse_cells: true" \
+  "clock: ['clk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "hints: ['in/stages']" \
+  "threads: $(EQUIV_THREADS)" \
+  "budget_wall_s: $(EQUIV_WALL_S)" \
   "report_json: report.json"
