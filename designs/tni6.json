@@ -71,7 +71,8 @@
     "fakeram7_256x32",
     "fakeram_256x64",
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "tni_engine"
   ],
   "platform": "asap7",
   "flow": {

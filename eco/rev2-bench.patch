@@ -2,7 +2,33 @@ Register revision 2, top-level testbench and the unit tests of the register file
 
 --- a/tb/tni_tb.sv
 +++ b/tb/tni_tb.sv
-@@ -827,7 +827,7 @@
+@@ -70,6 +70,7 @@
+   logic rready = 1'b0;
+ 
+   logic ctl_phase;
++  logic test_mode = 1'b0;
+   logic [15:0] scan_out;
+ 
+   tni dut (
+@@ -103,7 +104,7 @@
+     .s_axil_rready     (rready),
+     .ctl_phase         (ctl_phase),
+     .scan_en           (1'b0),
+-    .test_mode         (1'b0),
++    .test_mode         (test_mode),
+     .scan_in           (16'h0000),
+     .scan_out          (scan_out)
+   );
+@@ -196,7 +197,7 @@
+   tni_tb_axil_check u_axil_check (
+     .clk      (clk),
+     .enable   (checks_on),
+-    .ctl_edge (ctl_phase),
++    .ctl_edge (ctl_phase || test_mode),
+     .in_reset (register_in_reset),
+     .awaddr   (awaddr),
+     .awvalid  (awvalid),
+@@ -827,7 +828,7 @@
      if (word == ADDR_CONFIG && (data[31:4] !== '0 || data[3:0] < 3 || data[3:0] > 7)) begin
        fail($sformatf("CONFIG reads %h", data));
      end
@@ -11,7 +37,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
        fail($sformatf("STATUS reads %h", data));
      end
      if (is_read_write(address) && data !== written[register_index(address)]) begin
-@@ -859,6 +859,9 @@
+@@ -859,6 +860,9 @@
    logic frame_silent = 1'b1;
    logic framing_expected = 1'b0;
    int framing_events = 0;
@@ -21,7 +47,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
    int tile_first_sequence [$];
    int silent_window [$];
    int silent_tile [$];
-@@ -876,8 +879,11 @@
+@@ -876,8 +880,11 @@
      logic starts;
      raised = 1'b0;
      starts = 1'b0;
@@ -33,7 +59,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
          return 1'b0;
        end
        starts = 1'b1;
-@@ -885,6 +891,8 @@
+@@ -885,6 +892,8 @@
        if (!user) begin
          frame_seeking = 1'b1;
          framing_events++;
@@ -42,7 +68,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
          return 1'b1;
        end
        starts = 1'b1;
-@@ -939,10 +947,45 @@
+@@ -939,10 +948,45 @@
      if (status[STATUS_FRAMING]) begin
        fail("STATUS.FRAMING still set after write 1 to clear");
      end
@@ -88,7 +114,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
      logic [31:0] status;
      int target;
      if (live_framing) begin
-@@ -951,21 +994,44 @@
+@@ -951,21 +995,44 @@
          fail($sformatf("STATUS.FRAMING reads %0d before beat %0d, expected %0d", status[STATUS_FRAMING],
                         source_pushed + 1, framing_expected));
        end
@@ -136,7 +162,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
      end
    endtask
  
-@@ -1038,6 +1104,10 @@
+@@ -1038,6 +1105,10 @@
        fail($sformatf("STATUS.FRAMING reads %0d, expected %0d (%0d framing faults in the stimulus)",
                       status[STATUS_FRAMING], framing_expected, framing_events));
      end
@@ -147,7 +173,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
      if (status[STATUS_ABORTED] || status[STATUS_QUEUE_FULL] || status[STATUS_RESETTING]) begin
        fail($sformatf("STATUS reads %h at the end", status));
      end
-@@ -1057,6 +1127,7 @@
+@@ -1057,6 +1128,7 @@
      registers_reset();
      framing_reset();
      framing_expected = 1'b0;
@@ -155,7 +181,28 @@ Register revision 2, top-level testbench and the unit tests of the register file
      quiet_point();
      re_tvalid = 1'b0;
      wait_cycles(4);
-@@ -1243,12 +1314,19 @@
+@@ -1176,14 +1248,18 @@
+   // runs
+   task automatic run_workload();
+     int interval;
++    int last;
+     $display("FIGURE engines %0d", engines);
+     run_case("workload");
+     if (tile_first_sequence.size() < 97) begin
+       fail($sformatf("workload has %0d tiles, 97 needed", tile_first_sequence.size()));
+       return;
+     end
+-    interval = tile_interval(32, 96);
+-    $display("workload: tiles 32 to 96 took %0d cycles", tile_cycle(96) - tile_cycle(32));
++    // Tiles go to the engines in turn, and a round of them takes one
++    // engine's time for a tile, so the interval is taken over whole rounds.
++    last = 32 + engines * (64 / engines);
++    interval = tile_interval(32, last);
++    $display("workload: tiles 32 to %0d took %0d cycles", last, tile_cycle(last) - tile_cycle(32));
+     $display("FIGURE tile_interval %0d", interval);
+     if (interval * engines > RATE_GOAL) begin
+       fail($sformatf("tile interval %0d x %0d engines exceeds %0d", interval, engines, RATE_GOAL));
+@@ -1243,12 +1319,19 @@
      if (status[STATUS_FRAMING]) begin
        fail("STATUS.FRAMING set after reset");
      end
@@ -175,7 +222,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
    endtask
  
    // hard reset in mid-traffic, then an access on each port in the first cycle allowed
-@@ -1325,11 +1403,21 @@
+@@ -1325,11 +1408,21 @@
      if (side_response !== RESP_OKAY || side_value !== ID_VALUE) begin
        fail($sformatf("first read after hard reset gave %b %h", side_response, side_value));
      end
@@ -197,15 +244,186 @@ Register revision 2, top-level testbench and the unit tests of the register file
      // a second hard reset with a write offered through it
      hard_reset_assert();
      side_done = 1'b0;
-@@ -1351,6 +1439,7 @@
+@@ -1351,6 +1444,178 @@
      end
      written[register_index(ADDR_WINDOW_TILES)] = 32'h0000_0105;
      check_registers();
 +    check_status_idle();
++
++    // the same resets in test mode, on chosen edges
++    run_test_mode_resets();
++  endtask
++
++  // Test mode hands rst_n to the resets directly and clocks the register
++  // file on every clk edge, so a reset or a bus write can be placed on any
++  // edge. A beat's drop event then reaches the register file on the edge
++  // after it, and only resets cut it short.
++  task automatic test_mode_enter();
++    quiet_point();
++    test_mode = 1'b1;
++    source_manual = 1'b1;
++    wait_cycles(4);
++  endtask
++
++  task automatic test_mode_leave();
++    quiet_point();
++    test_mode = 1'b0;
++    source_manual = 1'b0;
++    wait_cycles(4);
++  endtask
++
++  // A reset of one clk cycle while beats are dropped. The last beat is taken
++  // on the edge that sees rst_n low, and the register file resets on the
++  // edge after the clk domain, so no drop may outlast the reset.
++  task automatic test_one_cycle_reset();
++    @(negedge clk);
++    re_tdata = 64'h0F0F_1E1E_2D2D_3C3C;
++    re_tlast = 1'b0;
++    re_tuser = 1'b0;
++    re_tvalid = 1'b1;
++    wait_cycles(6);
++    @(negedge clk);
++    rst_n = 1'b0;
++    sink_hard_reset();
++    registers_reset();
++    framing_reset();
++    framing_expected = 1'b0;
++    dropped_expected = 1'b0;
++    @(posedge clk);
++    if (!re_tready) begin
++      fail("test mode: RE beat not taken on the edge that sees rst_n low");
++    end
++    @(negedge clk);
++    rst_n = 1'b1;
++    re_tvalid = 1'b0;
++    wait_cycles(16);
++  endtask
++
++  // A SOFT_RESET write in test mode, with one beat dropped on the edge that
++  // takes the write (offset 0) or on the next, at which the input enters the
++  // reset (offset 1). With clear, a write of 1 to DROPPED follows at once.
++  task automatic test_soft_reset_drop(input int offset, input logic clear);
++    logic taken;
++    logic handshake;
++    logic answered;
++    longint write_edge;
++    longint clear_edge;
++    int waited;
++    @(negedge clk);
++    awaddr = ADDR_CTRL;
++    wdata = CTRL_SOFT_RESET;
++    wstrb = 4'hF;
++    awvalid = 1'b1;
++    wvalid = 1'b1;
++    bready = 1'b1;
++    re_tdata = 64'h00A5_00A5_005A_005A;
++    re_tlast = 1'b0;
++    re_tuser = 1'b0;
++    re_tvalid = offset == 0;
++    abort_allowed = 1'b1;
++    framing_reset();
++
++    // the write is taken on the first edge, and its handshake follows on the next
++    taken = 1'b0;
++    handshake = 1'b0;
++    for (int step = 0; step < 2; step++) begin
++      @(posedge clk);
++      if (step == offset) begin
++        taken = re_tvalid && re_tready;
++      end
++      if (step == 1) begin
++        handshake = awvalid && awready && wvalid && wready;
++        write_edge = cycle;
++      end
++      @(negedge clk);
++      re_tvalid = step + 1 == offset;
++    end
++    if (!taken) begin
++      fail($sformatf("test mode: RE beat not taken on edge %0d of the soft reset write", offset));
++    end
++    if (!handshake) begin
++      fail("test mode: soft reset write not taken on the edge after it was offered");
++    end
++    awvalid = 1'b0;
++    wvalid = 1'b0;
++    if (clear) begin
++      awaddr = ADDR_STATUS;
++      wdata = 32'h1 << STATUS_DROPPED;
++      awvalid = 1'b1;
++      wvalid = 1'b1;
++    end
++
++    // The response is taken on the edge after the handshake, so the clear
++    // is taken on the next and completes its handshake three edges after
++    // the SOFT_RESET write.
++    answered = 1'b0;
++    clear_edge = -1;
++    waited = 0;
++    while ((awvalid || !answered) && waited < 20) begin
++      @(posedge clk);
++      waited++;
++      if (awvalid && awready) begin
++        clear_edge = cycle;
++        answered = 1'b0;
++        @(negedge clk);
++        awvalid = 1'b0;
++        wvalid = 1'b0;
++      end else if (bvalid) begin
++        answered = 1'b1;
++      end
++    end
++    @(negedge clk);
++    bready = 1'b0;
++    if (awvalid || !answered) begin
++      fail("test mode: register write never completed");
++      awvalid = 1'b0;
++      wvalid = 1'b0;
++    end
++    if (clear && clear_edge != write_edge + 3) begin
++      fail($sformatf("test mode: clear completed its handshake %0d edges after the soft reset write, expected 3",
++                     clear_edge - write_edge));
++    end
++    wait_cycles(16);
++  endtask
++
++  // DROPPED after a reset in test mode, read back in functional mode
++  task automatic test_mode_expect(input string what, input logic expected_bit);
++    logic [31:0] status;
++    test_mode_leave();
++    wait_output_reset(status);
++    if (status[STATUS_DROPPED] !== expected_bit) begin
++      fail($sformatf("test mode: STATUS.DROPPED reads %0d after %s, expected %0d", status[STATUS_DROPPED], what,
++                     expected_bit));
++    end
++    if (status[STATUS_DROPPED]) begin
++      dropped_expected = 1'b1;
++      clear_dropped();
++    end
++  endtask
++
++  task automatic run_test_mode_resets();
++    test_mode_enter();
++    test_one_cycle_reset();
++    test_mode_expect("a one-cycle reset", 1'b0);
++
++    // Every clk edge is a ctl_clk edge here, so the beat taken on the edge
++    // before the soft reset begins sets DROPPED and the one taken as it
++    // begins does not. A clear on the next free edge meets no event.
++    test_mode_enter();
++    test_soft_reset_drop(1, 1'b0);
++    test_mode_expect("a beat taken as the soft reset begins", 1'b0);
++    test_mode_enter();
++    test_soft_reset_drop(0, 1'b0);
++    test_mode_expect("a beat taken on the edge before the soft reset", 1'b1);
++    test_mode_enter();
++    test_soft_reset_drop(0, 1'b1);
++    test_mode_expect("a clear just after the soft reset began", 1'b0);
++    check_registers();
++    check_status_idle();
    endtask
  
    // soft reset in mid-traffic, with the input resuming mid-tile
-@@ -1396,7 +1485,13 @@
+@@ -1396,7 +1661,13 @@
      check_aborted(aborts_before, status);
      wait (source_queue.size() == 0);
      wait_cycles(20);
@@ -219,7 +437,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
      check_registers();
  
      // the short case right after, from the seeking input
-@@ -1423,7 +1518,13 @@
+@@ -1423,7 +1694,13 @@
      if (re_stall_longest != 4) begin
        fail($sformatf("RE stream held off for %0d cycles around a 4-cycle soft reset", re_stall_longest));
      end
@@ -233,7 +451,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
  
      // the committed set survives: the short case again without its writes
      source_clear();
-@@ -1432,6 +1533,21 @@
+@@ -1432,6 +1709,21 @@
      skip_writes = 1'b0;
      check_status_idle();
      check_registers();
@@ -255,7 +473,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
    endtask
  
    // soft resets against a waiting result beat and between beats
-@@ -1687,21 +1803,38 @@
+@@ -1687,21 +1979,38 @@
      fault_position++;
    endtask
  
@@ -299,7 +517,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
            access_edge = aw_accept_cycle;
          end else begin
            axil_read(ADDR_STATUS, sweep_read_value, sweep_response);
-@@ -1712,17 +1845,21 @@
+@@ -1712,17 +2021,21 @@
      wait_cycles(24);
      if (clear) begin
        read_status(status);
@@ -326,7 +544,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
      int distance;
      int first_seen;
      int checked_meet;
-@@ -1731,73 +1868,102 @@
+@@ -1731,73 +2044,102 @@
      logic [63:0] data;
      logic last;
      logic drained;
@@ -451,7 +669,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
    endtask
  
    task automatic run_registers();
-@@ -1842,9 +2008,11 @@
+@@ -1842,9 +2184,11 @@
      check_registers();
  
      read_write_meet();

@@ -1,0 +1,54 @@
+# Sign-off of the derivative's sources (bench, coverage, mutants), the
+# engine tested where it stands in the top's bench, and the four-state reset
+# check on the copy
+
+TNI6_SIGNOFF_CORES ?= 4
+
+# The design files name the copy under the folder build. For another BUILD
+# they are rewritten beside the copy, and the configurations find them and
+# the layouts through their variables designs and build.
+TNI6_DESIGNS := $(TNI6_DIR)/designs
+tni6_signoff_vars = -D build=$(BUILD) -D designs=$(TNI6_DESIGNS)
+
+$(TNI6_DESIGNS)/%.json: designs/%.json
+	mkdir -p $(@D)
+	sed 's#"build/#"$(BUILD)/#' $< > $@
+
+.PHONY: tni6-bench engine-bench tni6-xprop
+
+tni6-bench: $(TNI6_SRC)/.applied $(TNI6_DESIGNS)/tni6.json
+	signoff run signoff/tni6.toml $(tni6_signoff_vars) -j $(TNI6_SIGNOFF_CORES) \
+	  --only lock,design,bench,coverage,mutants --out $(TNI6_DIR)/signoff-bench
+
+engine-bench: $(TNI6_SRC)/.applied $(TNI6_DESIGNS)/tni_engine.json
+	signoff run signoff/tni_engine.toml $(tni6_signoff_vars) -j $(TNI6_SIGNOFF_CORES) \
+	  --only lock,design,bench --out $(BUILD)/tni_engine/signoff-bench
+
+# Control outputs after reset from an unknown start, as check-xprop does,
+# on the copy's RTL and on the top's synthesized netlist. That netlist keeps
+# the engine as a black box, so the engine's own netlist goes beside it. Like
+# the flat check, this takes the netlists as they stand.
+TNI6_XPROP_DIR := $(TNI6_DIR)/checks/xprop
+TNI6_XPROP_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('$(TNI6_DESIGNS)/tni6.json'))['files']))")
+TNI6_XPROP_NETLISTS ?= $(TNI6_DIR)/synth/tni.v $(BUILD)/tni_engine/synth/tni_engine.v
+
+tni6-xprop: $(TNI6_SRC)/.applied $(TNI6_DESIGNS)/tni6.json $(VT_MODELS) tests/xprop/tni_xprop_tb.sv
+	mkdir -p $(TNI6_XPROP_DIR)
+	set -o pipefail; $(SIMULATE_SEEDED) $(call sim_top,tni_xprop_tb) $(sort $(wildcard tb/macros/*.sv)) \
+	  $(TNI6_XPROP_RTL) tests/xprop/tni_xprop_tb.sv +period_ns=$(XPROP_PERIOD) +label=RTL 2>&1 \
+	  | tee $(TNI6_XPROP_DIR)/rtl.log
+	@for netlist in $(TNI6_XPROP_NETLISTS); do \
+	  test -f $$netlist || { echo "x after reset: no netlist $$netlist  FAIL"; exit 1; }; \
+	done
+	set -o pipefail; $(SIMULATE_SEEDED) $(SIM_NETLIST_OPTIONS) $(call sim_top,tni_xprop_tb) \
+	  $(CELL_MODELS) $(VT_MODELS) $(NETLIST_MACROS) $(TNI6_XPROP_NETLISTS) tests/xprop/tni_xprop_tb.sv \
+	  +period_ns=$(XPROP_PERIOD) +label=netlist 2>&1 | tee $(TNI6_XPROP_DIR)/netlist.log
+	grep -qx 'XPROP PASS' $(TNI6_XPROP_DIR)/rtl.log
+	grep -qx 'XPROP PASS' $(TNI6_XPROP_DIR)/netlist.log
+	@status=0; \
+	for netlist in $(TNI6_XPROP_NETLISTS); do \
+	  for source in $(TNI6_XPROP_RTL); do \
+	    if [ $$source -nt $$netlist ]; then echo "x after reset: $$netlist is older than $$source  FAIL"; status=1; break; fi; \
+	  done; \
+	done; \
+	exit $$status

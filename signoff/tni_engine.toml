@@ -1,0 +1,128 @@
+# Poggibonsix-TNI solver engine, hardened once and placed six times in the
+# six-engine derivative. Its sources are the derivative's patched copy that
+# 'make tni6-src' writes under the build folder, and its bench is the top's,
+# which tests engine 0 where it stands. Give '-D build=PATH' when BUILD is not
+# build, with '-D designs=PATH' naming design files that point into it.
+include = "signoff/tni_engine.limits.toml"
+design = "$designs/tni_engine.json"
+
+[vars]
+build = "build"
+designs = "designs"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+# Port budgets in functional mode. The record bus comes from the
+# correlator's last stage beside the engine and the results go to the
+# accumulator, so each side has a few um of the top's wire before its
+# registers. The reset passes one gate to rec_ready, rec_free and res_valid.
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "res_valid"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "res_ready"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "res*"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+# scan segments in functional mode: idle, but timed on clk
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+# tester budgets in shift, 40% of the 10 ns period, and the functional
+# ports held by the top while shifting
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "res*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rst"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+# every port: the top's buffer beside the pin and a few um of its wire
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# The matrix and factor buffers: the kit's views, with our own model (the
+# shipped fakeregfile model has the wrong ports). The top's SRAMs serve only
+# the bench.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties scan_out low, and the flow swaps in scan flops after the floorplan and stitches two segments between scan_in and scan_out after global placement"
+
+# the engine's layout
+[files]
+synth = "$build/tni_engine/synth/tni_engine.v"
+def = "$build/tni_engine/pnr/6_final.def"
+gds = "$build/tni_engine/pnr/6_final.gds"
