@@ -46,7 +46,7 @@ set_output_delay {*}$clk_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 
 # functional ports, held by the top while shifting
-set held_inputs [get_ports {rst rec_* res_ready}]
+set held_inputs [get_ports -filter "direction == input" {rst rec_* res_ready}]
 set held_outputs [get_ports -filter "direction == output" {rec_* res*}]
 set_input_delay {*}$clk_outside -max 4000 $held_inputs
 set_input_delay {*}$clk_outside -min 0 $held_inputs

@@ -8,7 +8,7 @@ TNI6_PATCHES := eco/rev2-rtl.patch eco/rev2-bench.patch derivative/engines6.patc
 TNI6_BASE := $(shell find rtl tb tests model -type f -not -name '*.pyc')
 TNI6_ENGINES := 6
 
-ENGINE_DIR := $(BUILD)/tni_engine
+ENGINE_DIR ?= $(BUILD)/tni_engine
 ENGINE_MODULES := tni_pkg tni_rf_128x64 tni_clock_gate tni_engine_pkg \
   tni_engine_mult tni_engine_mac tni_engine_rsqrt tni_engine_seq tni_engine
 tni6_rtl_files = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/tni6.json'))['files']))")
@@ -47,3 +47,42 @@ $(TNI6_DIR)/synth/tni.v: $(TNI6_SRC)/.applied designs/tni6.json $(FUNC_SDC) $(SY
 	mkdir -p $(@D)
 	$(call synthesize_level,$(@D),tni,$(TNI6_ENGINES),$(tni6_rtl_files),$(FUNC_SDC),tni_engine,)
 	cat $(@D)/unit_cells.txt
+
+# the engine's and the top's layout, the derivative's sign-off sources
+-include derivative/engine.mk
+-include derivative/top.mk
+-include derivative/bench.mk
+-include derivative/checks.mk
+
+# Equivalence of each level with its RTL, in two steps as for the flat block:
+# the placed, scan-stitched netlist against the RTL, then the routed netlist
+# against the placed one, register by register. The top's proof takes the
+# engines as black boxes compared at their pins.
+ENGINE_EQUIV_DIR := $(ENGINE_DIR)/equiv
+TNI6_EQUIV_DIR := $(TNI6_DIR)/equiv
+ENGINE_PLACED_NETLIST := $(ENGINE_DIR)/pnr/2_place.v
+TNI6_PLACED_NETLIST := $(TNI6_DIR)/pnr/2_place.v
+
+.PHONY: engine-equiv engine-equiv-routed tni6-equiv tni6-equiv-routed
+
+$(ENGINE_PLACED_NETLIST): $(ENGINE_DIR)/pnr/2_place.def
+	printf '%s\n' $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),"read_lef $(lef)") \
+	  "read_def $<" "write_verilog $@" > $@.tcl
+	$(PNR) $@.tcl > $@.log 2>&1
+
+$(TNI6_PLACED_NETLIST): $(TNI6_DIR)/pnr/2_place.def $(ENGINE_DIR)/views/tni_engine.lef
+	printf '%s\n' $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(ENGINE_DIR)/views/tni_engine.lef,"read_lef $(lef)") \
+	  "read_def $<" "write_verilog $@" > $@.tcl
+	$(PNR) $@.tcl > $@.log 2>&1
+
+engine-equiv: $(ENGINE_PLACED_NETLIST)
+	$(call equivalence_engine,$(ENGINE_EQUIV_DIR)/placed,$<,$(ENGINE_DIR)/synth/stages,$(engine_rtl_files))
+
+engine-equiv-routed: $(ENGINE_PLACED_NETLIST) $(ENGINE_DIR)/pnr/6_final.v
+	$(call equivalence_gates,$(ENGINE_EQUIV_DIR)/routed,$<,$(ENGINE_DIR)/pnr/6_final.v,tni_engine)
+
+tni6-equiv: $(TNI6_PLACED_NETLIST)
+	$(call equivalence_top6,$(TNI6_EQUIV_DIR)/placed,$<,$(TNI6_DIR)/synth/stages,$(tni6_rtl_files))
+
+tni6-equiv-routed: $(TNI6_PLACED_NETLIST) $(TNI6_DIR)/pnr/6_final.v
+	$(call equivalence_gates,$(TNI6_EQUIV_DIR)/routed,$<,$(TNI6_DIR)/pnr/6_final.v)
