@@ -181,7 +181,15 @@ Register revision 2, top-level testbench and the unit tests of the register file
      quiet_point();
      re_tvalid = 1'b0;
      wait_cycles(4);
-@@ -1176,14 +1248,18 @@
+@@ -1078,6 +1150,7 @@
+     rst_n = 1'b0;
+     registers_reset();
+     wait_cycles(8);
++    $asserton;
+     hard_reset_release();
+     wait (register_open);
+     read_register(ADDR_ID, value);
+@@ -1176,14 +1249,18 @@
    // runs
    task automatic run_workload();
      int interval;
@@ -202,7 +210,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
      $display("FIGURE tile_interval %0d", interval);
      if (interval * engines > RATE_GOAL) begin
        fail($sformatf("tile interval %0d x %0d engines exceeds %0d", interval, engines, RATE_GOAL));
-@@ -1243,12 +1319,19 @@
+@@ -1243,12 +1320,19 @@
      if (status[STATUS_FRAMING]) begin
        fail("STATUS.FRAMING set after reset");
      end
@@ -222,7 +230,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
    endtask
  
    // hard reset in mid-traffic, then an access on each port in the first cycle allowed
-@@ -1325,11 +1408,21 @@
+@@ -1325,11 +1409,21 @@
      if (side_response !== RESP_OKAY || side_value !== ID_VALUE) begin
        fail($sformatf("first read after hard reset gave %b %h", side_response, side_value));
      end
@@ -244,7 +252,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
      // a second hard reset with a write offered through it
      hard_reset_assert();
      side_done = 1'b0;
-@@ -1351,6 +1444,178 @@
+@@ -1351,6 +1445,178 @@
      end
      written[register_index(ADDR_WINDOW_TILES)] = 32'h0000_0105;
      check_registers();
@@ -423,7 +431,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
    endtask
  
    // soft reset in mid-traffic, with the input resuming mid-tile
-@@ -1396,7 +1661,13 @@
+@@ -1396,7 +1662,13 @@
      check_aborted(aborts_before, status);
      wait (source_queue.size() == 0);
      wait_cycles(20);
@@ -437,7 +445,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
      check_registers();
  
      // the short case right after, from the seeking input
-@@ -1423,7 +1694,13 @@
+@@ -1423,7 +1695,13 @@
      if (re_stall_longest != 4) begin
        fail($sformatf("RE stream held off for %0d cycles around a 4-cycle soft reset", re_stall_longest));
      end
@@ -451,7 +459,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
  
      // the committed set survives: the short case again without its writes
      source_clear();
-@@ -1432,6 +1709,21 @@
+@@ -1432,6 +1710,21 @@
      skip_writes = 1'b0;
      check_status_idle();
      check_registers();
@@ -473,7 +481,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
    endtask
  
    // soft resets against a waiting result beat and between beats
-@@ -1687,21 +1979,38 @@
+@@ -1687,21 +1980,38 @@
      fault_position++;
    endtask
  
@@ -517,7 +525,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
            access_edge = aw_accept_cycle;
          end else begin
            axil_read(ADDR_STATUS, sweep_read_value, sweep_response);
-@@ -1712,17 +2021,21 @@
+@@ -1712,17 +2022,21 @@
      wait_cycles(24);
      if (clear) begin
        read_status(status);
@@ -544,7 +552,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
      int distance;
      int first_seen;
      int checked_meet;
-@@ -1731,73 +2044,102 @@
+@@ -1731,73 +2045,102 @@
      logic [63:0] data;
      logic last;
      logic drained;
@@ -669,7 +677,7 @@ Register revision 2, top-level testbench and the unit tests of the register file
    endtask
  
    task automatic run_registers();
-@@ -1842,9 +2184,11 @@
+@@ -1842,9 +2185,11 @@
      check_registers();
  
      read_write_meet();
@@ -682,6 +690,17 @@ Register revision 2, top-level testbench and the unit tests of the register file
      check_status_idle();
    endtask
  
+@@ -1879,7 +2224,10 @@
+   endtask
+ 
+   // run selection
++  // Assertions wait for the power-on reset, since from a random start the
++  // design's own checks see state that no reset has set yet.
+   initial begin : main
++    $assertoff;
+     void'($value$plusargs("test=%s", test_name));
+     power_on_reset();
+     if (test_name == "workload") begin
 --- a/tb/tni_tb_pkg.sv
 +++ b/tb/tni_tb_pkg.sv
 @@ -12,13 +12,14 @@
