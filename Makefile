@@ -120,9 +120,10 @@ signoff-early:
 # run rebuilds the base and the ECO and gives the sign-off command the ECO's
 # configuration, then runs the own checks on the ECO (scan shift with its
 # order, control outputs after reset on the patched RTL and its synthesized
-# netlist, layout ratios) and its clock report. 'make signoff-base' does the
-# same for the base layout with its own configuration. Every part runs, and
-# any failure fails the whole.
+# netlist, layout ratios) and its clock report. The six-engine derivative's
+# two levels follow ('make signoff-tni6'). 'make signoff-base' does the same
+# for the base layout with its own configuration. Every part runs, and any
+# failure fails the whole.
 SIGNOFF_DIR := $(BUILD)/signoff/tni
 SIGNOFF_ECO_DIR := $(BUILD)/signoff/tni_rev2
 SIGNOFF_CORES ?= 4
@@ -141,6 +142,7 @@ signoff: final
 	  XPROP_NETLIST=$(ECO_SYNTH_NETLIST) XPROP_RTL="$(eco_rtl_files)" \
 	  RATIOS_DEF=$(ECO_FINAL).def || status=1; \
 	$(MAKE) --no-print-directory eco-clock-report || status=1; \
+	$(MAKE) --no-print-directory signoff-tni6 || status=1; \
 	exit $$status
 
 signoff-base: final

@@ -86,3 +86,25 @@ tni6-equiv: $(TNI6_PLACED_NETLIST)
 
 tni6-equiv-routed: $(TNI6_PLACED_NETLIST) $(TNI6_DIR)/pnr/6_final.v
 	$(call equivalence_gates,$(TNI6_EQUIV_DIR)/routed,$<,$(TNI6_DIR)/pnr/6_final.v)
+
+# Sign-off of the derivative: the engine's layout and views and its run
+# first, since the top's check of levels reads that run, then the top's
+# layout and run, then our own checks across the levels (flat timing, the
+# clock report over both levels, the scan shift through all 16 chains) and
+# the reset check on the copy. Every part runs, and any failure fails the
+# whole.
+.PHONY: signoff-tni6
+
+signoff-tni6:
+	@status=0; \
+	$(MAKE) --no-print-directory tni6-src $(TNI6_DESIGNS)/tni6.json $(TNI6_DESIGNS)/tni_engine.json \
+	  engine-final engine-views || status=1; \
+	signoff run signoff/tni_engine.toml $(tni6_signoff_vars) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/tni_engine || status=1; \
+	$(MAKE) --no-print-directory engine-clock-report || status=1; \
+	$(MAKE) --no-print-directory tni6-final || status=1; \
+	signoff run signoff/tni6.toml $(tni6_signoff_vars) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/tni6 || status=1; \
+	$(MAKE) --no-print-directory tni6-checks || status=1; \
+	$(MAKE) --no-print-directory tni6-xprop || status=1; \
+	exit $$status

@@ -16,6 +16,21 @@ tni,setup_slack_ns,0.04686
 tni,synth_cells,89336
 tni,timed_endpoints,74254
 tni,wire_length_um,691995
+tni_engine,bench_cycles,27488
+tni_engine,bench_engines,6
+tni_engine,bench_tile_interval,175
+tni_engine,cell_area_um2,1985.8
+tni_engine,core_area_um2,3849.12
+tni_engine,die_area_um2,3891.11
+tni_engine,excepted_endpoints,0
+tni_engine,exceptions,2
+tni_engine,hold_slack_ns,0.013883
+tni_engine,period_ns,0.952
+tni_engine,power_mw,20.394
+tni_engine,setup_slack_ns,0.028013
+tni_engine,synth_cells,12899
+tni_engine,timed_endpoints,9624
+tni_engine,wire_length_um,60762.5
 tni_rev2,bench_cycles,49496
 tni_rev2,bench_engines,3
 tni_rev2,bench_tile_interval,346

@@ -71,6 +71,7 @@ name = "tni_engine"
 lef = "$build/tni_engine/views/tni_engine.lef"
 gds = "$build/tni_engine/views/tni_engine.gds"
 lib = { slow = "$build/tni_engine/views/tni_engine_ss.lib", typical = "$build/tni_engine/views/tni_engine_tt.lib", fast = "$build/tni_engine/views/tni_engine_ff.lib" }
+report = "$build/signoff/tni_engine/report.json"
 
 # SRAMs: the kit's views, with our own models (the shipped fakeregfile model
 # has the wrong ports). The engines hold the two-port buffers.
