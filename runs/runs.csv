@@ -33,3 +33,4 @@ record-1.1,2026-12-21,fdf37ca,3,sign-off,89336,46.9,0,6.5,,0,14899,2026-12-21-sp
 release-1.1,2026-12-21,e4b6e59,3,sign-off,89336,46.9,0,6.5,0,0,14899,2026-12-21-release-1.1.rst
 record-1.2,2026-12-21,2014aa7,3,sign-off,88775,46.9,0,4.5,0,0,14899,2026-12-21-eco-rev2.rst
 release-1.2,2026-12-22,258636c,3,sign-off,88775,46.9,0,4.5,0,0,14899,2026-12-21-release-1.2.rst
+signoff-engine-1,2026-12-22,3cfd471,6,sign-off,12899,28.0,0,13.9,0,0,3891.1,2026-12-22-tni-engine-signoff.rst
