@@ -39,6 +39,9 @@ PNR ?= laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 # its own limit (ps) goes to clock_tree_synthesis through the environment.
 export PNR_CTS_ARGS ?= -max_skew 25
 
+# The router's own settings for the six-engine top, sourced by its stages.
+TNI6_PNR_HOOKS ?= tools/pnr_hooks.tcl
+
 # pictures and anything that needs OpenROAD itself
 OPENROAD ?= openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
 
