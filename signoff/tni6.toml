@@ -2,7 +2,7 @@
 # Its sources are the derivative's patched copy that 'make tni6-src' writes
 # under the build folder. Give '-D build=PATH' when BUILD is not build, with
 # '-D designs=PATH' naming design files that point into it.
-include = "signoff/tni6.limits.toml"
+include = ["signoff/tni6.limits.toml", "signoff/tni6.bumps.toml"]
 design = "$designs/tni6.json"
 
 [vars]
