@@ -26,29 +26,19 @@ engine-bench: $(TNI6_SRC)/.applied $(TNI6_DESIGNS)/tni_engine.json
 
 # Control outputs after reset from an unknown start, as check-xprop does,
 # on the copy's RTL and on the top's synthesized netlist. That netlist keeps
-# the engine as a black box, so the engine's own netlist goes beside it. Like
-# the flat check, this takes the netlists as they stand.
+# the engine as a black box, so the engine's own netlist goes beside it. The
+# netlists are prerequisites, so a changed copy synthesizes them again first.
 TNI6_XPROP_DIR := $(TNI6_DIR)/checks/xprop
 TNI6_XPROP_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('$(TNI6_DESIGNS)/tni6.json'))['files']))")
-TNI6_XPROP_NETLISTS ?= $(TNI6_DIR)/synth/tni.v $(BUILD)/tni_engine/synth/tni_engine.v
+TNI6_XPROP_NETLISTS ?= $(TNI6_DIR)/synth/tni.v $(ENGINE_DIR)/synth/tni_engine.v
 
-tni6-xprop: $(TNI6_SRC)/.applied $(TNI6_DESIGNS)/tni6.json $(VT_MODELS) tests/xprop/tni_xprop_tb.sv
+tni6-xprop: $(TNI6_SRC)/.applied $(TNI6_DESIGNS)/tni6.json $(VT_MODELS) tests/xprop/tni_xprop_tb.sv $(TNI6_XPROP_NETLISTS)
 	mkdir -p $(TNI6_XPROP_DIR)
 	set -o pipefail; $(SIMULATE_SEEDED) $(call sim_top,tni_xprop_tb) $(sort $(wildcard tb/macros/*.sv)) \
 	  $(TNI6_XPROP_RTL) tests/xprop/tni_xprop_tb.sv +period_ns=$(XPROP_PERIOD) +label=RTL 2>&1 \
 	  | tee $(TNI6_XPROP_DIR)/rtl.log
-	@for netlist in $(TNI6_XPROP_NETLISTS); do \
-	  test -f $$netlist || { echo "x after reset: no netlist $$netlist  FAIL"; exit 1; }; \
-	done
 	set -o pipefail; $(SIMULATE_SEEDED) $(SIM_NETLIST_OPTIONS) $(call sim_top,tni_xprop_tb) \
 	  $(CELL_MODELS) $(VT_MODELS) $(NETLIST_MACROS) $(TNI6_XPROP_NETLISTS) tests/xprop/tni_xprop_tb.sv \
 	  +period_ns=$(XPROP_PERIOD) +label=netlist 2>&1 | tee $(TNI6_XPROP_DIR)/netlist.log
 	grep -qx 'XPROP PASS' $(TNI6_XPROP_DIR)/rtl.log
 	grep -qx 'XPROP PASS' $(TNI6_XPROP_DIR)/netlist.log
-	@status=0; \
-	for netlist in $(TNI6_XPROP_NETLISTS); do \
-	  for source in $(TNI6_XPROP_RTL); do \
-	    if [ $$source -nt $$netlist ]; then echo "x after reset: $$netlist is older than $$source  FAIL"; status=1; break; fi; \
-	  done; \
-	done; \
-	exit $$status
