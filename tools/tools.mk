@@ -94,15 +94,17 @@ EQUIV_JOB_LINES = \
   "report_json: report.json"
 
 # equivalence of a routed netlist with the placed one, both of kit cells
-# $(call equivalence_gates,WORK_DIR,PLACED_NETLIST,ROUTED_NETLIST[,TOP])
-# TOP is tni unless given, and tni_engine for the hardened engine.
+# $(call equivalence_gates,WORK_DIR,PLACED_NETLIST,ROUTED_NETLIST[,TOP[,LIBERTY]])
+# TOP is tni unless given, and tni_engine for the hardened engine. LIBERTY
+# adds views of hardened blocks that the netlists instantiate, such as the
+# engine's in the six-engine top.
 # Registers keep their names through the layout, so they are paired one to
 # one and every pin is compared, scan pins and ports included. A copy of a
 # clock gate made by the clock tree must have the same inputs as its gate.
 EQUIV_GATES_WALL_S ?= 600
 equivalence_gates = rm -rf $(1) && mkdir -p $(1)/in && \
   cp $(2) $(1)/in/placed.v && cp $(3) $(1)/in/routed.v && \
-  printf '%s\n' $(EQUIV_GATES_JOB_LINES) "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS)))]" \
+  printf '%s\n' $(EQUIV_GATES_JOB_LINES) "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(MACRO_LIBS) $(5)))]" \
     > $(1)/job.yaml && \
   cd $$(realpath $(1)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; grep -h 'Verdict' eqcheck.log; exit $$status; }
