@@ -11,7 +11,7 @@ TNI6_ENGINES := 6
 ENGINE_DIR ?= $(BUILD)/tni_engine
 ENGINE_MODULES := tni_pkg tni_rf_128x64 tni_clock_gate tni_engine_pkg \
   tni_engine_mult tni_engine_mac tni_engine_rsqrt tni_engine_seq tni_engine
-tni6_rtl_files = $(shell python3 -c "import json;print(' '.join(json.load(open('designs/tni6.json'))['files']))")
+tni6_rtl_files = $(patsubst build/%,$(BUILD)/%,$(shell python3 -c "import json;print(' '.join(json.load(open('designs/tni6.json'))['files']))"))
 engine_rtl_files = $(foreach module,$(ENGINE_MODULES),$(TNI6_SRC)/rtl/$(module).sv)
 
 ENGINE_FUNC_SDC := constraints/engine_func.sdc
@@ -22,31 +22,58 @@ ENGINE_SHIFT_SDC := constraints/engine_shift.sdc
 tni6-src: $(TNI6_SRC)/.applied
 
 # The copy is made afresh whenever a patch or a base file changes. A patch
-# must apply exactly (no fuzz), so that a change of the base stops here.
-$(TNI6_SRC)/.applied: $(TNI6_PATCHES) $(TNI6_BASE) derivative/derivative.mk
-	rm -rf $(TNI6_SRC)
-	mkdir -p $(TNI6_SRC)
-	cp -r rtl tb tests model $(TNI6_SRC)
+# must apply exactly (no fuzz), so that a change of the base stops here. Only
+# files whose content changed replace those of the last copy, so that a
+# stage downstream is redone when its own sources change, not their dates.
+$(TNI6_SRC)/.applied: $(TNI6_PATCHES) $(TNI6_BASE)
+	rm -rf $(TNI6_DIR)/src-new
+	mkdir -p $(TNI6_DIR)/src-new $(TNI6_SRC)
+	cp -r rtl tb tests model $(TNI6_DIR)/src-new
 	for patch in $(TNI6_PATCHES); do \
-	  patch -p1 -s -F 0 --no-backup-if-mismatch -d $(TNI6_SRC) < $$patch || exit 1; \
+	  patch -p1 -s -F 0 --no-backup-if-mismatch -d $(TNI6_DIR)/src-new < $$patch || exit 1; \
 	done
+	cd $(TNI6_DIR)/src-new && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$${file%/*}"; cp "$$file" "../src/$$file"; }; \
+	done
+	cd $(TNI6_SRC) && find . -type f -not -name .applied | while read -r file; do \
+	  test -f "../src-new/$$file" || rm "$$file"; \
+	done
+	rm -rf $(TNI6_DIR)/src-new
 	touch $@
+
+# each file of the copy comes with it
+$(TNI6_SRC)/rtl/%.sv: $(TNI6_SRC)/.applied ;
+
+# Synthesis of each level runs in a folder of its own and replaces the last
+# result only where the netlist changed, so that an unchanged netlist keeps
+# its date and the layout after it stands. The stamp holds the date of the
+# last run.
+synthesis_result = if cmp -s $(1)-new/$(2) $(1)/$(2); then rm -rf $(1)-new; \
+  else rm -rf $(1) && mv $(1)-new $(1); fi; touch $(1).done
 
 # synthesis of the engine alone
 engine-synth: $(ENGINE_DIR)/synth/tni_engine.v
 
-$(ENGINE_DIR)/synth/tni_engine.v: $(TNI6_SRC)/.applied $(ENGINE_FUNC_SDC) $(SYNTH_SCRIPT)
-	mkdir -p $(@D)
-	$(call synthesize_level,$(@D),tni_engine,,$(engine_rtl_files),$(ENGINE_FUNC_SDC),,)
-	cat $(@D)/unit_cells.txt
+$(ENGINE_DIR)/synth/tni_engine.v: $(ENGINE_DIR)/synth.done ;
+
+$(ENGINE_DIR)/synth.done: $(engine_rtl_files) $(ENGINE_FUNC_SDC) $(SYNTH_SCRIPT)
+	rm -rf $(ENGINE_DIR)/synth-new
+	mkdir -p $(ENGINE_DIR)/synth-new
+	$(call synthesize_level,$(ENGINE_DIR)/synth-new,tni_engine,,$(engine_rtl_files),$(ENGINE_FUNC_SDC),,)
+	cat $(ENGINE_DIR)/synth-new/unit_cells.txt
+	$(call synthesis_result,$(ENGINE_DIR)/synth,tni_engine.v)
 
 # synthesis of the top with the engine as a black box
 tni6-synth: $(TNI6_DIR)/synth/tni.v
 
-$(TNI6_DIR)/synth/tni.v: $(TNI6_SRC)/.applied designs/tni6.json $(FUNC_SDC) $(SYNTH_SCRIPT)
-	mkdir -p $(@D)
-	$(call synthesize_level,$(@D),tni,$(TNI6_ENGINES),$(tni6_rtl_files),$(FUNC_SDC),tni_engine,)
-	cat $(@D)/unit_cells.txt
+$(TNI6_DIR)/synth/tni.v: $(TNI6_DIR)/synth.done ;
+
+$(TNI6_DIR)/synth.done: $(tni6_rtl_files) designs/tni6.json $(FUNC_SDC) $(SYNTH_SCRIPT)
+	rm -rf $(TNI6_DIR)/synth-new
+	mkdir -p $(TNI6_DIR)/synth-new
+	$(call synthesize_level,$(TNI6_DIR)/synth-new,tni,$(TNI6_ENGINES),$(tni6_rtl_files),$(FUNC_SDC),tni_engine,)
+	cat $(TNI6_DIR)/synth-new/unit_cells.txt
+	$(call synthesis_result,$(TNI6_DIR)/synth,tni.v)
 
 # the engine's and the top's layout, the derivative's sign-off sources
 -include derivative/engine.mk
@@ -85,7 +112,7 @@ tni6-equiv: $(TNI6_PLACED_NETLIST)
 	$(call equivalence_top6,$(TNI6_EQUIV_DIR)/placed,$<,$(TNI6_DIR)/synth/stages,$(tni6_rtl_files))
 
 tni6-equiv-routed: $(TNI6_PLACED_NETLIST) $(TNI6_DIR)/pnr/6_final.v
-	$(call equivalence_gates,$(TNI6_EQUIV_DIR)/routed,$<,$(TNI6_DIR)/pnr/6_final.v)
+	$(call equivalence_gates,$(TNI6_EQUIV_DIR)/routed,$<,$(TNI6_DIR)/pnr/6_final.v,tni,$(ENGINE_DIR)/views/tni_engine_ss.lib)
 
 # Sign-off of the derivative: the engine's layout and views and its run
 # first, since the top's check of levels reads that run, then the top's

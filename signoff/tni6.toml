@@ -94,9 +94,9 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "g_engine*/scan_in*"]
 stage = "layout"
-reason = "the RTL ties scan_out low, and the flow swaps in scan flops after the floorplan and stitches the 16 chains, each engine's two segments among them, after global placement"
+reason = "the RTL ties scan_out low and the engines' scan_in pins low, and the flow swaps in scan flops after the floorplan and stitches the 16 chains, each engine's two segments among them, after global placement"
 
 # crossings
 [[crossing]]

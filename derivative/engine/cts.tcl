@@ -54,7 +54,7 @@ puts "buffer clock pins off the tree: [llength $buffer_pins]"
 # Root buffer below the clock pin, in the top row, so that the pin sees one
 # small load and the engine's insertion does not depend on the top's wire.
 set clock_net [[$block findBTerm $clock_port] getNet]
-set root_net [odb::dbNet_create $block clk_root]
+set root_net [odb::dbNet_create $block clk_root_net]
 $root_net setSigType CLOCK
 set root [odb::dbInst_create $block [$db findMaster $root_buffer] clk_root]
 set pin_box [lindex [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBoxes] 0]

@@ -64,9 +64,18 @@ def main(def_path, out_path, tech_path, lef_paths, layout_paths, engine_path, bl
     if engine is None or engine.is_empty():
         print("gds: no tni_engine layout in " + engine_path)
         sys.exit(1)
+    # The reader keeps the DEF's place as each copy's displacement, without
+    # the shift that a mirrored or turned copy needs, so the lower left of
+    # every copy's footprint is put back on that place.
+    footprint = engine.bbox()
     for instance in list(top.each_inst()):
-        if instance.cell_index == abstract.cell_index():
-            instance.cell_index = engine.cell_index()
+        if instance.cell_index != abstract.cell_index():
+            continue
+        trans = instance.trans
+        turned = footprint.transformed(pya.Trans(trans.rot, trans.is_mirror(), 0, 0))
+        instance.cell_index = engine.cell_index()
+        instance.trans = pya.Trans(trans.rot, trans.is_mirror(),
+                                   trans.disp.x - turned.left, trans.disp.y - turned.bottom)
     abstract.delete()
     merged.add("tni_engine")
 
