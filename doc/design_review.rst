@@ -574,9 +574,9 @@ Six-engine derivative review
 
 The plan of the six-engine derivative (specification, section "Six-engine
 derivative") was reviewed once before design work, by one reviewer who had
-the requirements, the plan and the draft limits of both levels. No covering
-run has run yet, and the last column names the run that must cover each
-row.
+the requirements, the plan and the draft limits of both levels. The last
+column names each row's covering run and what it showed. Rows D3 and D5
+also name the top's sign-off, whose run record gives its verdict.
 
 .. list-table::
    :header-rows: 1
@@ -600,9 +600,13 @@ row.
        edge from the north-west corner, which leaves a field of 164 um for
        two rows of three engines of 51.84 x 75.06 um. The outline comes from
        the frozen netlists by the 63% rule and is never grown for room.
-     - floorplan check of ``tni6`` (``make tni6-check-floorplan``, engines
-       in the field with their halos and 63% overall); outline in the
-       physical document, section "Six-engine derivative"
+     - floorplan of the first layout (run record "First pass of the
+       six-engine top"): the six engines fit in two rows of three, and the
+       floorplan report reads back the frozen outline of the physical
+       document's section "Outlines", not grown. The input buffer had to
+       stand on the north edge, as the fix has it (physical document,
+       section "Floorplan of the top"). No run record gives the result of
+       the floorplan check of ``tni6`` (``make tni6-check-floorplan``).
    * - D2
      - high
      - The engine's limits allow signals up to M7 while the top crosses the
@@ -613,9 +617,14 @@ row.
        at both levels. The engine routes on M1 to M5, and the split is
        proven before the engine is closed by two trial routes. If either
        fails, the top leaves channels between the engines.
-     - trial route of one engine on M1 to M5 (``make engine-route``); trial
-       global route of the top with the engine's abstract (``make
-       tni6-trial-route``)
+     - trial route of one engine on M1 to M5 (``make engine-route``): no
+       router violation and nothing above M5 (run record "Sign-off of the
+       hardened engine"); trial global route of the top with the engine's
+       abstract (``make tni6-trial-route``): the buses that cross the
+       engines take M6 and M7 only, and no gcell edge is short of real
+       tracks (run record "First pass of the six-engine top"). Both held,
+       so the top has no channels between the engines (physical document,
+       section "Routing layers").
    * - D3
      - high
      - Scan ports added to the engine only at layout are missing from its
@@ -626,8 +635,13 @@ row.
        output for each of its two segments before the freeze, with
        ``scan_out`` tied low in the RTL as the top's own are. ``tni.sv``
        connects them, and both levels list them as inserted at layout.
-     - sign-off ``macros`` at ``tni6``; sign-off ``rtl`` and ``equiv`` at
-       ``tni_engine``
+     - sign-off ``rtl`` and ``equiv`` at ``tni_engine``: both passed in
+       the engine's SIGNOFF PASS (run record "Sign-off of the hardened
+       engine"); the scan shift through all 16 chains passed with the
+       engine segments in place (``make tni6-scan`` on the layout of run
+       record "First pass of the six-engine top"); sign-off ``macros`` at
+       ``tni6``: sign-off of tni6 (run record "Sign-off of the six-engine
+       top")
    * - D4
      - medium to high
      - A 110 ps engine tree cannot give the two-port buffers their lead. A
@@ -641,8 +655,16 @@ row.
        its trunk ahead of the taps, so that they see the clock at about
        195 ps.
      - the engine's clock report at SS and FF before the top's tree (``make
-       engine-clock-report``); the two-level clock report (``make
-       tni6-clock-report``)
+       engine-clock-report``): the buffers land about 20 ps late at FF, as
+       the fix expects, and less early than planned at SS. Their clock pins
+       came later than planned, so the engine's registers sit later than
+       135 ps and the top gives the engine pins the clock earlier than
+       195 ps. The two-level clock report (``make tni6-clock-report``) on
+       the layout of run record "First pass of the six-engine top": insertion
+       met in both domains, ``clk`` skew missed 60 ps at both corners, at SS
+       from the C/I buffers and at FF from the engine buffers' fixed model.
+       Figures in the physical document, section "Clock tree across the
+       levels".
    * - D5
      - medium
      - The size check allows 1.5 times ``cells``, so the top's ceiling of
@@ -652,4 +674,5 @@ row.
      - The ceilings stay at twice each level's count, the rule of R11. A
        locked goal holds the top's synthesized netlist at or below 110,000
        cells. The frozen netlist has 50,441.
-     - sign-off ``size`` and ``goals`` at ``tni6``
+     - sign-off ``size`` and ``goals`` at ``tni6``: sign-off of tni6 (run
+       record "Sign-off of the six-engine top")

@@ -187,8 +187,21 @@ seen at them differs in these ways only:
   against about 350 with three engines, so a source that sends at a given
   rate meets backpressure later. Tile ``s`` still goes to engine
   ``s mod ENGINES``, and results still commit in tile order.
-* The scan chains run through the engines' segments as well, and a chain
-  holds up to about 1,555 flops, against 1,132 in release 1.2.
+* The scan chains run through the engines' segments as well. Every chain
+  holds 1,487 or 1,488 flops, against 1,132 in release 1.2, and chain 1
+  holds the ``ctl_clk`` flops together with ``clk`` flops (``make
+  tni6-scan`` on the layout of run record "First pass of the six-engine
+  top").
+
+Because tiles are dealt to the engines in turn, the input does not take
+them evenly. In the testbench's workload every engine took 1,048 cycles a
+tile, so the input took six tiles in every 1,048 cycles, and the first
+beats of successive tiles were 561, 103 and four times 96 cycles apart. A
+rate measured over a number of tiles that is not a whole number of rounds
+of six can therefore read high or low. Measured over whole rounds, the
+workload gives 175 cycles a tile (174.7), and the testbench reads
+``CONFIG.ENGINES`` as 6 after power-on (run record "Six-engine derivative:
+bench, coverage and mutants on the copy").
 
 The engines' own ports lie inside the block. The specification's section
 "Six-engine derivative" gives them.

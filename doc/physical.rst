@@ -864,7 +864,13 @@ both         testbench           ``tni6-bench``, ``engine-bench``,  sign-off's t
 ===========  ==================  =================================  ==============================================
 
 The results are under ``$(ENGINE_DIR)`` and ``$(TNI6_DIR)``. Each level is
-signed off alone, the engine first.
+signed off alone, the engine first. The engine's sign-off passed with
++28.0 ps of setup slack (``func``, SS) and +13.9 ps of hold slack (FF)
+(run record "Sign-off of the hardened engine"). The first pass of the top,
+from the frozen netlist to a GDS with the engines merged, takes 8 min 51 s
+and routes with no violation. After its ECO round the flow's own timing
+gives +1.5 ps of setup slack at SS and +5.7 ps of hold slack at FF (run
+record "First pass of the six-engine top").
 
 Outlines
 ~~~~~~~~
@@ -905,12 +911,14 @@ core area                                58,525.0 um2
 core height                              sqrt(58,525.0 / 2) = 171.06 um, rounded up to
                                          634 rows, 171.18 um
 core width                               2 x 171.18 = 342.36 um, 6,340 sites
-die, 2.16 um each side                   346.68 x 175.50 um
+die, 2.16 um each side                   346.68 x 175.50 um, 60,842.3 um2
 =======================================  ===========================================
 
 Over both levels the cells, scan allowance and macros fill 36,870.7 um2 of
 the 58,605.2 um2 core, 62.9%, and the top's own share fills 62.9% of the
-core outside the engines. The trial flat netlist with six engines gave a
+core outside the engines. The floorplan report of the top's first layout
+reads back the same core, die and utilization (run record "First pass of
+the six-engine top"). The trial flat netlist with six engines gave a
 core of 341.33 x 170.64 um (section "Outline"), so the two-level outline is
 0.3% larger in each direction. ``floorplan.tcl`` of each level prints the
 sums for the netlist that it reads, and the top's keeps the frozen core.
@@ -960,9 +968,10 @@ rules:
   the north edge, from the north-west corner. The RE pins come in on the
   west edge below them.
 * The accumulators stand in one row of facing pairs along the south edge,
-  from the west edge. The row starts eight rows up, because the rows along
-  the edge carry the clock root beside the clock pin and the buffers of the
-  south pins.
+  from the west edge. The row stands 4.32 um above the core's south edge
+  (eight rows and the halo, on the 2.16 um macro grid), because the rows
+  along the edge carry the clock root beside the clock pin and the buffers
+  of the south pins.
 * The C/I buffers are stacked at the middle of the east edge, pins west.
 * The engines stand in two rows of three from two halos past the pilot ring,
   or 14 um of tapped rows past the accumulators, whichever is further east.
@@ -982,9 +991,17 @@ north row (engines 0 to 2)  y 98.28 to 173.34, pins at y 98.28
 south row (engines 3 to 5)  y 2.16 to 77.22, pins at y 77.22
 channel                     y 77.22 to 98.28 (21.06 um)
 C/I buffers                 x 327.46, y 43.20 and 89.23, 9.5 um east of the field
-accumulator row             x 2.16 to 135.54, y 6.48 to 90.48
+accumulator row             x 2.16 to 135.52, y 6.48 to 90.48
 north row of SRAMs          x 2.16 to 147.62, y 129.60 to 171.60
 ==========================  ====================================================
+
+Two of these rules depart from the plan, and both were forced by room (run
+record "First pass of the six-engine top"). The plan kept the flat block's
+input buffer of two columns of two up the west edge, but that block needs
+88 um of height and only 83 um remain above the accumulators, so the input
+buffer joins the pilot ring on the north edge. The plan also started the
+accumulator row at the south-west corner, and the row now stands above the
+rows that the clock root and the south pins' buffers need.
 
 The record bus (71 bits, and one ``rec_valid`` for each engine) leaves the
 correlator's output stage, which is one register for all six engines, and
@@ -998,25 +1015,38 @@ spacing) take about 18%, leaving about 1,920. So the result buses, the
 record bus and the control wires, about 1,880 in all, need most of M6 over
 the engines near the field's west end, and less further east, where fewer
 buses remain. M7 carries their north-south steps. The trial global route
-shows whether this holds.
+bore this out (section "Routing layers").
 
 Routing layers
 ~~~~~~~~~~~~~~
 
 The engine routes on M1 to M5 (``max_route_layer`` M5 in its settings), and
 the top on M2 to M7, crossing the engines on M6 and M7 only. The locked
-limits keep the specification's M7 bound at both levels, so these two runs
-prove the split before the engine is closed:
+limits keep the specification's M7 bound at both levels, so two runs proved
+the split before the engine was closed.
 
-* the trial route of one engine, the engine's own detailed route on M1 to
-  M5 (``make engine-route``), which must finish with no router violation,
-  and
-* the trial global route of the placed top with the engine's abstract
-  (``make tni6-trial-route``), which reports the overflow by layer and the
-  layers that the buses take over the engines.
+The trial route of one engine is the engine's own detailed route
+(``make engine-route``). It finished with no router violation, and the
+signed-off engine has 60,762 um of wire on M2 to M5 and nothing above M5
+(run record "Sign-off of the hardened engine").
 
-If either fails, the split changes and the top leaves channels between the
-engines.
+The trial global route of the placed top with the engine's abstract
+(``make tni6-trial-route``) reports the layers that the buses take over the
+engines (run record "First pass of the six-engine top"):
+
+========  =====  ==============  =========================================
+bus       nets   over an         guide area over the engines
+                 engine
+========  =====  ==============  =========================================
+result    1,776  692             M6 20,767 um2, M7 22,239 um2, none on M1
+                                 to M5
+record    180    94              M6 2,698 um2, M7 2,405 um2, none on M1
+                                 to M5
+========  =====  ==============  =========================================
+
+Its overflow was 1,149 tracks over the capacity that the router derates by
+a quarter, with no gcell edge short of real tracks. The split therefore
+stands, and the top has no channels between the engines.
 
 Power grid across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1038,7 +1068,12 @@ of the flat block, on a 40 um checkerboard over the larger die, and
 The 3% drop is shared, since the drops of the levels add: 12.6 mV (2.0%)
 for the top's grid down to the engines' M5 straps, and 6.3 mV (1.0%)
 inside the engine. The engine's drop analysis feeds its grid at its M5
-straps, where the top's vias land.
+straps, where the top's vias land. On the top's workload the engine draws
+20.4 mW, of which 14.9 mW is the two buffers' estimate, and its static drop
+is 0.25% (1.75 mV) of the 1.0% share (run record "Sign-off of the hardened
+engine"). Both figures rest on the buffers' estimated power and are
+estimates. The drop of the top's grid down to the engines' straps is
+measured by the top's own sign-off.
 
 Clock tree across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1046,37 +1081,76 @@ Clock tree across the levels
 The engine builds its own tree below its clock pin, to a fixed insertion.
 The clock gate stands at the root. The two-port buffers take their clock
 from copies of the gate at their clock pins, as the flat block's engine
-buffers do (section "Clock tree" of the specification), so that their pins
-arrive about 45 ps after the engine's clock pin at SS. The registers are
-balanced to about 135 ps or more after the pin, which gives the buffers
-their 90 ps lead at SS, with 70 ps of modelled internal delay:
+buffers do (section "Clock tree" of the specification). The plan put their
+pins about 45 ps after the engine's clock pin at SS and balanced the
+registers to about 135 ps or more after the pin, which gives the buffers
+their 90 ps lead at SS, with 70 ps of modelled internal delay. The engine's
+clock report (``make engine-clock-report``) measured the engine's final
+layout at SS and FF:
 
-=============================  ============  ============
-figure (ps)                    SS            FF (x 0.55)
-=============================  ============  ============
-engine's registers             135           74.3
-buffers' clock pins            45            24.8
-buffers with 70 ps internal    115           94.8
-buffers against registers      -20           +20.5
-=============================  ============  ============
+=============================  ======  ===========  ==============  ==============
+figure (ps)                    plan,   plan, FF     layout, SS      layout, FF
+                               SS      (x 0.55)
+=============================  ======  ===========  ==============  ==============
+engine's registers, mean       135     74.3         156.3           103.2
+buffers' clock pins            45      24.8         77.3 to 78.4    52.6 to 53.4
+buffers with 70 ps internal    115     94.8         147.3 to 148.4  122.6 to 123.4
+buffers against registers      -20     +20.5        -9.0 to -8.0    +19.4 to +20.2
+=============================  ======  ===========  ==============  ==============
 
-The engine's clock report (``make engine-clock-report``) measures both at
-SS and FF before the top's tree is built, and the engine's timing views
-carry the insertion as the clock pin's latency.
+The buffers' clock pins came about 78 ps after the engine's pin instead of
+45 ps, and the registers at 156.3 ps instead of about 135 ps, so the
+registers lead the buffers by 78 to 79 ps instead of 90 ps. The buffers
+therefore land 8 to 9 ps early at SS and about 20 ps late at FF, where the
+plan had 20 ps either way. The registers lie within 5.3 ps of each other at
+SS and 5.5 ps at FF. The engine's timing views carry the insertion as the
+clock pin's latency.
 
 The top's trunk follows the flat block's. A root buffer stands at the clock
 pin in the south-west corner, and the trunk runs north on M7 to the spine,
 where the band between the accumulators and the north row of SRAMs meets the
 channel, and east on M6 along it. Four taps serve the west part (two), the
 channel and the east end by the C/I buffers. Each engine's clock pin is a
-macro sink that must see the clock at about 195 ps at SS, so that the
-engine's registers land with the top's at about 330 ps. Like the flat block's
-engine gates, the six pins hang on the trunk ahead of the taps. Both levels'
-parts are tree delay, so they scale alike from SS to FF. The two-level
-clock report (``make tni6-clock-report``) reads each level's final netlist
-and parasitics and holds insertion (380 ps for ``clk``, 450 ps for
-``ctl_clk``) and skew (60 ps) over every register and SRAM sink of both
-levels, by macro group and by engine, at SS and FF.
+macro sink. The plan had it see the clock at about 195 ps at SS, so that
+the engine's registers land with the top's at about 330 ps. Like the flat
+block's engine gates, the six pins hang on the trunk ahead of the taps. Both
+levels' parts are tree delay, so they scale alike from SS to FF.
+
+The top's first layout hangs all six pins on the channel's first repeater
+and balances in two passes. A trial balance is routed as the flow routes,
+and each branch's and macro pin's routed offset from the estimate corrects
+the balance that is kept (run record "First pass of the six-engine top",
+section "Clock tree"). An earlier tree that hung the pins at the trunk's
+end left four of them at 235 to 240 ps. Because the engine's insertion is
+156 ps and not 135 ps, the pins must see the clock earlier than the planned
+195 ps for the engines' registers to land with the top's, and they do so at
+166 to 184 ps.
+
+The two-level clock report (``make tni6-clock-report``) reads each level's
+final netlist and parasitics and holds insertion (380 ps for ``clk``,
+450 ps for ``ctl_clk``) and skew (60 ps) over every register and SRAM sink
+of both levels, by macro group and by engine, at SS and FF. On the top's
+first layout it gave:
+
+===============================  ==============  ==============  =====
+figure (ps)                      SS              FF              limit
+===============================  ==============  ==============  =====
+``clk`` registers, mean          336.7           226.0
+top's registers, mean            329.5           219.2
+engine pins                      165.6 to 183.6  113.0 to 124.5
+engines' registers, mean         332.7 to 353.5  224.5 to 242.2
+``clk`` insertion                368.1           262.3           380
+``clk`` skew                     74.0            63.0            60
+``ctl_clk`` insertion            368.1           250.4           450
+``ctl_clk`` skew                 26.6            26.9            60
+===============================  ==============  ==============  =====
+
+Insertion is met in both domains, but ``clk`` skew misses at both corners,
+so the report fails. At SS the C/I buffers land 37.1 ps before the mean of the
+``clk`` registers. At FF the engine buffers land 25.9 ps after it, because
+their fixed 70 ps model does not shrink with the tree, and engine 5 alone
+reaches 63.0 ps. Every other group and engine meets 60 ps. The SRAM figures
+rest on the modelled internal delays and are estimates.
 
 Scan across the levels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1091,13 +1165,23 @@ length gives ``scan_out`` the bit that was shifted in.
 The top stitches its own 11,124 scan flops into 16 chains on its pins, as
 the flat block does, and treats each engine segment as a block of 1,056
 flops between ``g_engine[e].u_engine/scan_in[k]`` and ``scan_out[k]``. The
-475 ``ctl_clk`` flops keep one chain. The twelve segments go into twelve
-different ``clk`` chains, and the 10,649 other top flops fill the 15
-``clk`` chains to 1,554 or 1,555 flops each, so the longest chain sets a
-load of 1,555 shifts. The engines' ``scan_en`` pins join the top's
-``scan_en`` net. The scan order lists each chain with the engine segments
-in place, and ``make tni6-scan`` shifts a pattern through all 16 chains of
-the two-level netlist.
+twelve segments go into twelve different chains, and the top's flops fill
+every chain to within one flop of the mean. The four chains without a
+segment take the west-most flops, and one of them (chain 1) takes the 475
+``ctl_clk`` flops first and then ``clk`` flops to its length. The plan kept
+the ``ctl_clk`` flops on a chain of their own, which left the 15 ``clk``
+chains at 1,554 or 1,555 flops. Sharing the chain is safe in shift, since
+``test_mode`` holds the divider's gate open and ``ctl_clk`` follows ``clk``,
+and it brings all 16 chains within 0.1% of each other. The interface's
+section "Six-engine derivative" gives the lengths. The engines' ``scan_en``
+pins join the top's ``scan_en`` net.
+
+The scan order lists each chain with the engine segments in place, and
+``make tni6-scan`` shifts a pattern through all 16 chains of the two-level
+netlist. On the top's first layout (run record "First pass of the
+six-engine top") it found every top flop listed once and each of the 12
+segments in a chain of its own, and every chain, chain 1 included, shifted
+its pattern out intact.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1197,6 +1281,34 @@ its own for the engines, starting at the channel, can meet. The top's placed tim
 with the engine's timing views and the flat timing across both levels
 (``make tni6-flat-timing``) decide these splits, since they time the real
 paths on both sides of the pins.
+
+The flat timing of the top's first layout (run record "First pass of the
+six-engine top") kept the budgets as they stand. Every path inside the
+engines and across their pins meets in both modes at SS, TT and FF, so the
+outputs that the table expected to fall short met on the layout:
+
+==================================  ========  ========
+worst slack in ``func`` (ps)        setup,    hold,
+                                    SS        FF
+==================================  ========  ========
+inside the engines                  23.0      13.9
+top to engine                       144.0     58.0
+engine to top                       13.8      37.1
+==================================  ========  ========
+
+The tightest crossing runs from engine 5's ``res_valid_q`` into the
+accumulator's energy registers. Hold inside the engines comes out at the
+engine's own sign-off figure, so the loss of 4 to 6 ps in flat timing that
+the ports' hold margin allows for did not appear.
+
+The flat timing's one miss lies at a port of the top. In ``func`` at SS
+setup misses by 2.2 ps at 3 endpoints, from ``m_axis_res_tready`` into
+``u_res_out``. The flat session counts port budgets from the mean clock
+arrival over both levels' registers, which is later than the top's own
+mean (section "Clock tree across the levels"), while the top's sign-off
+counts them from its own registers. Every other mode and corner meets, with
+hold slack of at least 7.3 ps in ``func`` and 4.8 ps in ``shift``, both at
+FF.
 
 In ``shift`` every engine port has 4 ns, as the top's own ports do. The
 engine keeps 6 ps of hold margin at its ports, with a minimum input delay

@@ -761,6 +761,12 @@ macros                 2 x 128x64      16 SRAMs, 14,044.8 um2
                        561.8 um2
 =====================  ==============  ==============================================
 
+On the copy the testbench passes all 12 runs at six engines. It covers
+98.9% of the lines and 98.0% of the branches, and it catches 30 of 30
+mutants over all modules and 17 of 20 in control logic (run record
+"Six-engine derivative: bench, coverage and mutants on the copy"). That
+record explains the three control mutants that survive.
+
 Partition
 ~~~~~~~~~
 
@@ -852,9 +858,9 @@ the north edge, mirrored about the x axis (MX), so that between the rows a
 channel of 21.06 um runs east and west at the die's middle. Columns stand
 4 um apart, two halos. The C/I buffers stand at the middle of the east edge,
 east of the engines, with their pins facing west. The west part holds the
-accumulator row on the south edge from the west edge, the input buffer and
-the pilot ring in one row along the north edge from the north-west corner,
-and the top's logic between them. The outline is never grown to make room.
+accumulator row just above the south edge from the west edge, the input
+buffer and the pilot ring in one row along the north edge from the
+north-west corner, and the top's logic between them. The outline is never grown to make room.
 If the engines do not fit, the arrangement or the engine's shape changes.
 
 The record bus (``rec_addr``, ``rec_data`` and ``rec_last``, 71 bits, and
@@ -876,10 +882,11 @@ straps, which its LEF gives as pins. Its LEF obstructs M1 to M5 over the
 whole engine except the pins. The top crosses the engines on M6 and M7, and
 reaches the engines' M5 straps from its own M6 straps and its M8 and M9
 mesh. The locked limits keep the specification's M7 bound at both levels,
-so two runs prove the split before the engine is closed: a trial route of
+so two runs proved the split before the engine was closed: a trial route of
 one engine on M1 to M5 (``make engine-route``), and a trial global route of
-the top with that engine's abstract (``make tni6-trial-route``). If either
-fails, the top leaves channels between the engines instead.
+the top with that engine's abstract (``make tni6-trial-route``). Both held
+(physical document, section "Routing layers"), so the top has no channels
+between the engines.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -907,8 +914,9 @@ The figures are in ps, with a minimum of 0 on every port. The engine keeps
 4 to 6 ps worse in flat timing than alone. The budgets stand in
 ``constraints/engine_func.sdc`` and ``constraints/engine_shift.sdc`` and in
 the engine's own configuration. The physical document's section "Port
-budgets" derives them from the top's wire lengths and says where they are
-tight.
+budgets" derives them from the top's wire lengths, says where they are
+tight and gives the flat timing across both levels, in which every path
+across the engines' pins meets.
 
 Clock tree of both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -933,16 +941,29 @@ This is the split of section "Clock tree". A 110 ps tree would leave the
 buffers 34 ps late at FF. On the flat block's routed tree FF came at 0.70
 of SS, not 0.55, which would leave them about 7 ps late at FF.
 
+The engine's layout differs from this plan. Its buffers' clock pins came
+well over 45 ps after the engine's pin and its registers later than
+135 ps, so the registers lead the buffers by less than 90 ps. The buffers
+land a little early at SS and about 20 ps late at FF, within the split
+above.
+
 The top treats each engine's clock pin as a macro sink that leads the top's
 registers by the engine's insertion. The six pins hang on the trunk ahead
 of the taps, as the flat block's engine gates do, so that they see the clock
 at about 195 ps at SS and the engine's registers land with the top's at
 about 330 ps. Both parts are tree delay, so they scale alike from SS to FF.
+Since the engine's insertion came out larger than planned, the top's layout
+gives the engine pins the clock earlier than 195 ps, and the engines'
+registers still land with the top's.
+
 Insertion at most 380 ps (``clk``) and 450 ps (``ctl_clk``), and skew at
 most 60 ps within each domain, hold over every register and SRAM sink of
 both levels together, at SS and FF. Our two-level clock report
 (``make tni6-clock-report``) measures them on each level's final netlist and
-parasitics.
+parasitics. On the first layout of the top, insertion is met in both
+domains, but ``clk`` skew misses 60 ps at both corners. The physical
+document's section "Clock tree across the levels" gives the figures of both
+levels and the causes.
 
 IR drop across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -959,9 +980,11 @@ Scan of both levels
 
 Each engine stitches its 2,112 flops into two segments of 1,056 between
 ``scan_in[k]`` and ``scan_out[k]``. The top keeps 16 chains on its own pins
-and stitches the 12 engine segments into 12 different chains. The
-475 ``ctl_clk`` flops keep a chain of their own, as in the flat block, and
-the 15 ``clk`` chains share the other 10,649 top flops and the twelve
-segments, 1,554 or 1,555 flops each. Twelve of them carry one segment and
-about 499 top flops, and three carry top flops alone. Our scan shift check
-(``make tni6-scan``) runs through all 16 chains of the two-level netlist.
+and stitches the 12 engine segments into 12 different chains. The top's
+flops fill every chain to within one flop of the mean, so the 475
+``ctl_clk`` flops share a chain with ``clk`` flops, where the flat block
+gives them a chain of their own. This is safe in shift, because
+``test_mode`` holds the divider's gate open and ``ctl_clk`` then follows
+``clk``. Our scan shift check (``make tni6-scan``) runs through all 16 chains
+of the two-level netlist, and the interface's section "Six-engine
+derivative" gives the chain lengths.
