@@ -93,10 +93,10 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "g_engine*/scan_in*"]
+hold = { scan_en = 0, "tni_engine/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL ties scan_out low and the engines' scan_in pins low, and the flow swaps in scan flops after the floorplan and stitches the 16 chains, each engine's two segments among them, after global placement"
+reason = "the RTL ties scan_out and the engines' scan_in pins low, and the flow swaps in scan flops after the floorplan and stitches the 16 chains, each engine's two segments among them, after global placement"
 
 # crossings
 [[crossing]]

@@ -23,6 +23,30 @@ def def_masters(path):
     return masters
 
 
+# DEF orientations as KLayout's rotation (in quarter turns) and mirroring
+ORIENTATIONS = {
+    "N": (0, False), "W": (1, False), "S": (2, False), "E": (3, False),
+    "FS": (0, True), "FE": (1, True), "FN": (2, True), "FW": (3, True),
+
+}
+
+
+def def_places(path, master):
+    """Places (um) and orientations of the DEF's components of one master."""
+    units = None
+    places = []
+    pattern = re.compile(r"\s*-\s+\S+\s+" + re.escape(master) + r"\s.*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    with open(path) as lines:
+        for line in lines:
+            found = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if found:
+                units = int(found.group(1))
+            found = pattern.match(line)
+            if found:
+                places.append((int(found.group(1)) / units, int(found.group(2)) / units, found.group(3)))
+    return places
+
+
 def main(def_path, out_path, tech_path, lef_paths, layout_paths, engine_path, black_boxes):
     # The technology file looks for the LEFs beside the DEF, so they are
     # named here.
@@ -64,18 +88,26 @@ def main(def_path, out_path, tech_path, lef_paths, layout_paths, engine_path, bl
     if engine is None or engine.is_empty():
         print("gds: no tni_engine layout in " + engine_path)
         sys.exit(1)
-    # The reader keeps the DEF's place as each copy's displacement, without
-    # the shift that a mirrored or turned copy needs, so the lower left of
-    # every copy's footprint is put back on that place.
+    # Each copy is placed again from the DEF's own place and orientation,
+    # with the lower left of its footprint on that place, because the
+    # reader's displacement for a mirrored copy was seen both with and
+    # without the shift that the mirroring needs.
     footprint = engine.bbox()
+    copies = 0
     for instance in list(top.each_inst()):
-        if instance.cell_index != abstract.cell_index():
-            continue
-        trans = instance.trans
-        turned = footprint.transformed(pya.Trans(trans.rot, trans.is_mirror(), 0, 0))
-        instance.cell_index = engine.cell_index()
-        instance.trans = pya.Trans(trans.rot, trans.is_mirror(),
-                                   trans.disp.x - turned.left, trans.disp.y - turned.bottom)
+        if instance.cell_index == abstract.cell_index():
+            instance.delete()
+            copies += 1
+    places = def_places(def_path, "tni_engine")
+    if not places or len(places) != copies:
+        print(f"gds: {copies} engine copies in the layout, {len(places)} in the DEF's components")
+        sys.exit(1)
+    for x, y, orient in places:
+        rotation, mirror = ORIENTATIONS[orient]
+        turned = footprint.transformed(pya.Trans(rotation, mirror, 0, 0))
+        left = int(round(x / layout.dbu)) - turned.left
+        bottom = int(round(y / layout.dbu)) - turned.bottom
+        top.insert(pya.CellInstArray(engine.cell_index(), pya.Trans(rotation, mirror, left, bottom)))
     abstract.delete()
     merged.add("tni_engine")
 
