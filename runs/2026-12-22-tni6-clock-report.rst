@@ -121,3 +121,36 @@ measurement, so every figure that includes an SRAM pin is an estimate. The
 report covers ``func`` only. The top's parasitics come from its extraction
 with the engines as abstracts, so the top's clock wires over the engines see
 none of the engines' own wiring below them.
+
+On the layout of the first pass
+-------------------------------
+
+On the layout of the run record "First pass of the six-engine top", with the
+two-pass clock balance, the report over both levels gave::
+
+   clock report ss: clk-insertion                  368.1 ps (limit 380)                                 PASS
+   clock report ss: clk-skew                        74.0 ps (limit 60)                                  FAIL
+   clock report ss: ci_buffers-skew                 74.0 ps (limit 60)                                  FAIL
+   clock report ff: clk-skew                        63.0 ps (limit 60)                                  FAIL
+   clock report ff: engine_buffers-skew             63.0 ps (limit 60)                                  FAIL
+   clock report ff: engine5-skew                    63.0 ps (limit 60)                                  FAIL
+
+=============================  ============  ============
+figure (ps)                    SS            FF
+=============================  ============  ============
+``clk`` insertion              368.1         262.3
+``clk`` skew                   74.0          63.0
+``ctl_clk`` insertion / skew   368.1 / 26.6  250.4 / 26.9
+top's registers, mean          329.5         219.2
+engines' pins                  165.6-183.6   113.0-124.5
+engines' registers, mean       332.7-353.5   224.5-242.2
+C/I buffers' offset            -37.1         -1.3
+engine buffers' offset         -2.2          +25.9
+=============================  ============  ============
+
+Against the first layout the engine pins moved from 235 to 240 ps down to
+166 to 184 ps and insertion met its limit. Skew still misses at both corners.
+At SS the C/I buffers' clock pins come 37 ps before the registers' mean, and
+at FF the engines' two-port buffers come 26 ps after it, because their 70 ps
+internal model does not shrink with the tree as the registers' delay does.
+Both stand in the pending list.

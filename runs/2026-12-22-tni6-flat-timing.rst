@@ -170,3 +170,35 @@ not counted. The engines' SPEF is their own extraction, and the top's wires
 that cross them add no load to it. The shift runs without delays, so shift
 timing rests on the ``shift`` sessions above. The SRAMs are timed by their
 typical views at every corner, and slack on their paths is an estimate.
+
+On the layout of the first pass
+-------------------------------
+
+``make tni6-checks`` on the layout of the run record "First pass of the
+six-engine top" (final DEF sha256 1612b4d6..., the layout that the top's
+sign-off read) gave one miss in flat timing and a passing scan shift::
+
+   flat timing func ss: setup worst slack -2.2 ps, total -4.4 ps, 3 failing endpoints (limit: slack >= 0) FAIL
+   flat timing func ff: hold worst slack 7.3 ps, total 0.0 ps, 0 failing endpoints (limit: slack >= 0)  PASS
+   flat timing shift ff: hold worst slack 4.8 ps, total 0.0 ps, 0 failing endpoints (limit: slack >= 0) PASS
+   SCAN PASS
+
+=======================  ==================  ==================
+mode, corner             setup WNS           hold WNS
+=======================  ==================  ==================
+func, SS                 -2.2 ps (3 ends)    +28.9 ps
+func, TT                 +135.7 ps           +18.2 ps
+func, FF                 +194.9 ps           +7.3 ps
+shift, SS                +4,770.0 ps         +29.2 ps
+shift, FF                +5,213.6 ps         +4.8 ps
+=======================  ==================  ==================
+
+The three misses run from ``m_axis_res_tready`` into ``u_res_out.out_data``.
+The flat session counts port budgets from the mean clock arrival over both
+levels' registers (336.7 ps at SS), which the engines' registers put 7 ps
+later than the top's own mean (329.5 ps), so the port's 500 ps budget
+arrives later than in the top's sign-off, where these paths pass. Inside the
+engines the worst setup slack is +23.0 ps, and into and out of them +144.0
+and +13.8 ps. The miss stands in the pending list. The scan shift put all
+16 chains through with 1,487 or 1,488 shifts, the 12 engine segments of
+1,056 in 12 chains.
