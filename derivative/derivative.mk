@@ -112,7 +112,7 @@ tni6-equiv: $(TNI6_PLACED_NETLIST)
 	$(call equivalence_top6,$(TNI6_EQUIV_DIR)/placed,$<,$(TNI6_DIR)/synth/stages,$(tni6_rtl_files))
 
 tni6-equiv-routed: $(TNI6_PLACED_NETLIST) $(TNI6_DIR)/pnr/6_final.v
-	$(call equivalence_gates,$(TNI6_EQUIV_DIR)/routed,$<,$(TNI6_DIR)/pnr/6_final.v,tni,$(ENGINE_DIR)/views/tni_engine_ss.lib)
+	$(call equivalence_gates,$(TNI6_EQUIV_DIR)/routed,$<,$(TNI6_DIR)/pnr/6_final.v,tni,$(realpath $(ENGINE_DIR)/views/tni_engine_ss.lib))
 
 # Sign-off of the derivative: the engine's layout and views and its run
 # first, since the top's check of levels reads that run, then the top's

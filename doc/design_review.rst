@@ -605,8 +605,11 @@ also name the top's sign-off, whose run record gives its verdict.
        floorplan report reads back the frozen outline of the physical
        document's section "Outlines", not grown. The input buffer had to
        stand on the north edge, as the fix has it (physical document,
-       section "Floorplan of the top"). No run record gives the result of
-       the floorplan check of ``tni6`` (``make tni6-check-floorplan``).
+       section "Floorplan of the top"). The floorplan check of ``tni6``
+       (``make tni6-check-floorplan`` on that layout) passed every item:
+       each engine and SRAM inside the core with its 2 um halo, the engine
+       pins facing the 21.26 um channel, columns 4.02 um apart at the
+       narrowest (run record "First pass of the six-engine top").
    * - D2
      - high
      - The engine's limits allow signals up to M7 while the top crosses the

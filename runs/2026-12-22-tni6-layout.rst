@@ -47,6 +47,19 @@ Its overflow was 1,149 tracks over the capacity that the router derates by a
 quarter, with no gcell edge short of real tracks. The split therefore stands
 and the top has no channels between the engine columns.
 
+``make tni6-check-floorplan`` on the placed layout passed every item (0
+failed), among them::
+
+   PASS floorplan utilization outside the engines 62.9% (cells 8118 um2, SRAMs 14045 um2, 35259 um2 of core), target 63% +- 2
+   PASS engine g_engine[0].u_engine FS at (153.792, 98.280): inside the core, flush with the north edge, pins toward the channel
+   PASS engine pins face a channel of 21.26 um between the rows
+   PASS macro spacing checked (narrowest side-by-side gap 4.02 um)
+   PASS chain lengths 1487 to 1488 places, a segment counted as 1056 (spread 0.1%, at most 3%)
+   PASS the engines are crossed on M6 M7
+
+The check was seen to fail on an engine turned to FN and on one engine's
+``scan_en`` moved to another net.
+
 Stages
 ------
 
