@@ -576,7 +576,8 @@ The plan of the six-engine derivative (specification, section "Six-engine
 derivative") was reviewed once before design work, by one reviewer who had
 the requirements, the plan and the draft limits of both levels. The last
 column names each row's covering run and what it showed. Rows D3 and D5
-also name the top's sign-off, whose run record gives its verdict.
+also name the top's sign-off, which ended SIGNOFF OPEN with 27 checks
+passed and ``crossings`` and ``ir`` in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -643,8 +644,9 @@ also name the top's sign-off, whose run record gives its verdict.
        engine"); the scan shift through all 16 chains passed with the
        engine segments in place (``make tni6-scan`` on the layout of run
        record "First pass of the six-engine top"); sign-off ``macros`` at
-       ``tni6``: sign-off of tni6 (run record "Sign-off of the six-engine
-       top")
+       ``tni6`` passed 19 of 19, and ``equiv`` and ``rtl`` there passed
+       once the engines' scan inputs were held low as in the RTL (run record
+       "Sign-off of the six-engine top")
    * - D4
      - medium to high
      - A 110 ps engine tree cannot give the two-port buffers their lead. A
@@ -677,5 +679,6 @@ also name the top's sign-off, whose run record gives its verdict.
      - The ceilings stay at twice each level's count, the rule of R11. A
        locked goal holds the top's synthesized netlist at or below 110,000
        cells. The frozen netlist has 50,441.
-     - sign-off ``size`` and ``goals`` at ``tni6``: sign-off of tni6 (run
-       record "Sign-off of the six-engine top")
+     - sign-off ``size`` and ``goals`` at ``tni6``: both passed, with
+       50,419 cells counted against the goal of 110,000 (run record
+       "Sign-off of the six-engine top")

@@ -1072,8 +1072,13 @@ straps, where the top's vias land. On the top's workload the engine draws
 20.4 mW, of which 14.9 mW is the two buffers' estimate, and its static drop
 is 0.25% (1.75 mV) of the 1.0% share (run record "Sign-off of the hardened
 engine"). Both figures rest on the buffers' estimated power and are
-estimates. The drop of the top's grid down to the engines' straps is
-measured by the top's own sign-off.
+estimates. The top's own sign-off measures 2.13% (14.9 mV) on VSS at
+engine 2, in the north-east, against the top's 2.0%, while VDD stays within
+it. With the engine's 0.25% on top, each rail stays within the 3% of the
+specification, but the top's share is missed and stands in the pending
+list. M8 and M9 straps of 2.0 um, the widest those layers allow, were tried
+and cost 20 ps of setup at the ECO round, so the grid keeps the flat
+block's 1.6 um (run record "Sign-off of the six-engine top").
 
 Clock tree across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -92,3 +92,26 @@ mutants all / control            100% / 85%
 ===============================  ===========================================
 
 The record of these figures went to ``runs/signoff.csv``.
+
+Second run
+----------
+
+With the GDS merge and the held scan inputs fixed, the layout rebuilt from
+the same netlist (final DEF sha256 ``1612b4d6...`` again, GDS
+``2bd09678...``), ``signoff run signoff/tni6.toml -j 6 --record`` took 43
+minutes and gave::
+
+   PASS  equiv        6 of 6 items passed, 138 s
+   PASS  lvs          7 of 7 items passed, 470 s
+   PASS  rtl          7 of 7 items passed, 1060 s
+   OPEN  ir           1 of 2 items passed, 1264 s
+   PASS  drc          3 of 3 items passed, 2563 s
+   PASS  mutants      2 of 2 items passed, 2590 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF OPEN tni6 (not signed off): 27 passed; open: crossings, ir
+
+The two open checks are the pending rows above, with the same figures. The
+deck ran on 126 of the die's 630 windows, and the 303,657 markers of the
+17 rules that stock blocks break too were not judged. Every figure equals
+the first run's, so the record in ``runs/signoff.csv`` did not change.
