@@ -37,3 +37,4 @@ signoff-engine-1,2026-12-22,3cfd471,6,sign-off,12899,28.0,0,13.9,0,0,3891.1,2026
 layout-tni6-1,2026-12-22,485fadd,6,routed,59588,1.5,0,5.7,2728,0,60842.3,2026-12-22-tni6-layout.rst
 signoff-tni6-1,2026-12-22,485fadd,6,sign-off,50419,9.0,0,5.4,0,316203,60842,2026-12-22-tni6-signoff.rst
 signoff-tni6-2,2026-12-22,d75d91e,6,sign-off,50419,9.0,0,5.4,0,0,60842,2026-12-22-tni6-signoff.rst
+ci-derivative,2026-12-22,3ca9462,6,ci,,,,,,,,2026-12-22-ci-derivative.rst
