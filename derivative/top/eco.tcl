@@ -11,6 +11,11 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set figures $results/reports/5_eco_figures.tcl
 set eco_hold_margin 5.0
+# Setup paths that the repair leaves under this slack at SS have cells
+# swapped to SLVT after routing. The flat timing across both levels and
+# sign-off each extract the layout on their own, and on the layout of
+# release 2.0 they read the worst paths 3 to 15 ps apart from this session.
+set eco_setup_margin 10.0
 
 proc record {key value} {
   set ::figure($key) $value
@@ -161,6 +166,65 @@ if {!($hold_fails || $setup_fails || $limits_fail)} {
   exit
 }
 
+# The last setup misses, after routing: on the worst path below the margin,
+# the cell with the largest stage delay goes to its SLVT twin, one at a
+# time, until no path is under the margin. The twins have the footprint and
+# pins of the cells they replace, so that no wire moves. Registers keep
+# their Vt, since they launch the scan and hold paths as well. An endpoint
+# with no cell left to swap is listed and passed over.
+proc slvt_twin {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+    set lib_cells [get_lib_cells -quiet */${stem}SL]
+    if {[llength $lib_cells]} {
+      return [get_name [lindex $lib_cells 0]]
+    }
+  }
+  return ""
+}
+proc swap_setup_vt {corner margin limit} {
+  set swapped {}
+  set stuck {}
+  while {[llength $swapped] < $limit} {
+    set path ""
+    foreach candidate [find_timing_paths -corner $corner -path_delay max -slack_max $margin -sort_by_slack \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      if {[get_full_name [get_property $candidate endpoint]] ni $stuck} {
+        set path $candidate
+        break
+      }
+    }
+    if {$path eq ""} {
+      break
+    }
+    set best ""
+    set best_delay -1.0
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set inst [get_property $pin instance]
+        set master [get_property $inst ref_name]
+        set twin [slvt_twin $master]
+        set delay [expr {$arrival - $previous}]
+        if {$twin ne "" && ![regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master] && $delay > $best_delay} {
+          set best $inst
+          set best_delay $delay
+          set best_twin $twin
+        }
+      }
+      set previous $arrival
+    }
+    if {$best eq ""} {
+      lappend stuck [get_full_name [get_property $path endpoint]]
+      continue
+    }
+    replace_cell $best [lindex [get_lib_cells */$best_twin] 0]
+    lappend swapped "[get_full_name $best] [get_property $best ref_name]"
+  }
+  return [list $swapped $stuck]
+}
+
 # cells and connections before the repair
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -247,11 +311,16 @@ global_route -end_incremental
 detailed_route -output_drc $results/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
+load_parasitics
+lassign [swap_setup_vt ss $eco_setup_margin 100] vt_swapped vt_stuck
+foreach cell $vt_swapped {
+  puts "ECO: swapped to SLVT $cell"
+}
+
 write_db $results/5_eco.odb
 write_def $results/5_eco.def
 
-# after the round
-load_parasitics
+# after the round, with the routed wires' parasitics, which the swaps keep
 judge after
 set in [open $results/reports/5_eco_drc.rpt]
 set violations [regexp -all {violation type} [read $in]]
@@ -263,4 +332,6 @@ record notes [list \
   "Repaired: [join $repaired {, }]" \
   "$added cells added, $resized resized, $rerouted nets routed again" \
   "router violations after the round: $violations" \
+  [format "%d cells swapped to SLVT on setup paths under %.0f ps at SS%s" [llength $vt_swapped] $eco_setup_margin \
+    [expr {[llength $vt_stuck] ? ", endpoints with no cell to swap: [join $vt_stuck {, }]" : ""}]] \
   [format "repair and routing: %.1f minutes on %d threads" $minutes $::env(PNR_THREADS)]]
