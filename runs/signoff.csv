@@ -19,20 +19,20 @@ tni,wire_length_um,691995
 tni6,bench_cycles,27488
 tni6,bench_engines,6
 tni6,bench_tile_interval,175
-tni6,cell_area_um2,8916.53
+tni6,cell_area_um2,8927.1
 tni6,core_area_um2,58605.2
 tni6,die_area_um2,60842.3
 tni6,engine_cycles_per_tile,1050
-tni6,excepted_endpoints,18
+tni6,excepted_endpoints,14
 tni6,exceptions,8
-tni6,hold_slack_ns,0.005446
+tni6,hold_slack_ns,0.003928
 tni6,max_delays_ns,10.952
 tni6,period_ns,0.952
 tni6,power_mw,238.434
-tni6,setup_slack_ns,0.00904
-tni6,synth_cells,50419
-tni6,timed_endpoints,48139
-tni6,wire_length_um,760389
+tni6,setup_slack_ns,0.022924
+tni6,synth_cells,50464
+tni6,timed_endpoints,48143
+tni6,wire_length_um,777550
 tni_engine,bench_cycles,27488
 tni_engine,bench_engines,6
 tni_engine,bench_tile_interval,175
