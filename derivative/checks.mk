@@ -134,3 +134,45 @@ tni6-ratios: derivative/checks/ratios.py signoff/layout_ratios.py
 	set -o pipefail; python3 derivative/checks/ratios.py --top-def $(TNI6_FINAL_DEF) \
 	  --top-floorplan $(TNI6_FLOORPLAN_DEF) --engine-def $(ENGINE_FINAL_DEF) \
 	  --engine-floorplan $(ENGINE_FLOORPLAN_DEF) --platform $(PLATFORM_DIR) 2>&1 | tee $(RATIOS6_DIR)/ratios.log
+
+# Coupling of the top's wires into the engines, measured once on built
+# layouts: each engine's final layout extracted at SS and FF with the top's
+# wires over that instance (M6 to M9, signal wires and straps) as grounded
+# neighbours, then flat timing in func with each engine's own parasitics,
+# beside the plain flat timing. It reports the slack change and fails only
+# where an input, an extraction or a report is missing; it is not part of
+# tni6-checks.
+COUPLING_DIR := $(TNI6_CHECKS_DIR)/coupling
+COUPLING_CORNERS := ss ff
+ENGINE_FINAL_ODB ?= $(ENGINE_DIR)/pnr/6_final.odb
+coupling_spefs = $(foreach index,0 1 2 3 4 5,$(COUPLING_DIR)/engine$(index)_$(1).spef)
+
+.PHONY: tni6-coupling
+tni6-coupling: tni6-flat-views derivative/checks/top_wires.py derivative/checks/coupling.tcl \
+    derivative/checks/coupling.py
+	@for input in $(TNI6_FINAL_DEF) $(ENGINE_FINAL_ODB) $(ENGINE_LEF); do \
+	  test -f $$input || { echo "tni6 coupling: no $$input  FAIL"; exit 1; }; \
+	done
+	rm -rf $(COUPLING_DIR)
+	mkdir -p $(COUPLING_DIR)/work
+	python3 derivative/checks/top_wires.py --def $(TNI6_FINAL_DEF) --tech-lef $(TECH_LEF) \
+	  --engine-lef $(ENGINE_LEF) --out $(COUPLING_DIR)/top_wires | tee $(COUPLING_DIR)/top_wires.log
+	@for corner in $(COUPLING_CORNERS); do \
+	  for index in 0 1 2 3 4 5; do \
+	    COUPLING_CORNER=$$corner COUPLING_RECTS=$(COUPLING_DIR)/top_wires$$index.tcl \
+	      COUPLING_SPEF=$(COUPLING_DIR)/engine$${index}_$$corner.spef ENGINE_VIEW_ODB=$(ENGINE_FINAL_ODB) \
+	      ENGINE_RESULTS=$(COUPLING_DIR)/work FLOW_HOME=$(FLOW_HOME) PNR_THREADS=$(PNR_THREADS) \
+	      $(PNR) derivative/checks/coupling.tcl > $(COUPLING_DIR)/engine$${index}_$$corner.log 2>&1 \
+	      || { tail -n 20 $(COUPLING_DIR)/engine$${index}_$$corner.log; exit 1; }; \
+	  done; \
+	  $(call flat_env,$$corner) FLAT_MODE=func FLAT_SDC=constraints/func.sdc \
+	    FLAT_ENGINE_SPEFS="$(call coupling_spefs,$$corner)" \
+	    FLAT_REPORT=$(COUPLING_DIR)/func_$$corner.rpt FLAT_PATHS=$(COUPLING_DIR)/func_$$corner.paths \
+	    $(PNR) derivative/checks/flat_timing.tcl > $(COUPLING_DIR)/func_$$corner.log 2>&1 \
+	    || { grep -h -E '^(Error|\[ERROR)' $(COUPLING_DIR)/func_$$corner.log | head -n 5; exit 1; }; \
+	done
+	python3 derivative/checks/coupling.py \
+	  $(foreach corner,$(COUPLING_CORNERS),--plain $(corner)=$(FLAT_DIR)/func_$(corner).rpt \
+	    --coupled $(corner)=$(COUPLING_DIR)/func_$(corner).rpt) \
+	  $(foreach corner,$(COUPLING_CORNERS),--spefs $(corner)="$(call engine_spef,$(corner)) $(call coupling_spefs,$(corner))") \
+	  --out $(COUPLING_DIR)/summary.txt

@@ -1129,11 +1129,16 @@ already take detours (section "Clock tree across the levels"). We keep
 
 The top's extraction sees each engine as its abstract, and the engine's own
 extraction has no wires above its M5, so the coupling of the top's M6
-wires to the engine's M5 wires is in neither. It was not measured: the flow
-has no extraction of an engine with the top's wires over it. It is a known
-limit. The paths inside the engines kept 23.0 ps of setup slack at SS in
-flat timing on the first layout, which is the margin that coupling would
-take first.
+wires to the engine's M5 wires is in neither. ``make tni6-coupling``
+measures it: it extracts the engine's final layout once for each instance
+with the top's wires over that instance (M6 to M9, signal wires and straps,
+taken as grounded neighbours) and runs the flat timing with each engine's
+own parasitics. On the layout of commit 560d24b the engines' wire capacitance
+rose 4.3 to 5.1%, the block's setup slack at SS fell from 12.0 to 10.2 ps,
+the engines' inside paths lost 2.2 ps, and hold at FF moved by 0.1 ps (run
+record "Coupling of the top's wires into the engines"). The switching of
+the top's wires and the coupling that the top's own wires see from the
+engines' M5 are not modelled.
 
 Clock tree across the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -52,9 +52,24 @@ puts "flat: linked [llength [get_cells -hierarchical *]] leaf cells, 6 engines o
 
 # The top's parasitics end at the engine pins, and each engine's own file
 # carries them on from its ports inward.
+# FLAT_ENGINE_SPEFS, where given, names one file an engine in order, for
+# the coupling measurement's extractions under the top's wires.
 read_spef $::env(FLAT_TOP_SPEF)
-foreach engine $engines {
-  read_spef -path $engine $::env(FLAT_ENGINE_SPEF)
+set engine_spefs [lrepeat 6 $::env(FLAT_ENGINE_SPEF)]
+if {[info exists ::env(FLAT_ENGINE_SPEFS)] && $::env(FLAT_ENGINE_SPEFS) ne ""} {
+  set engine_spefs $::env(FLAT_ENGINE_SPEFS)
+  if {[llength $engine_spefs] != 6} {
+    error "flat: FLAT_ENGINE_SPEFS names [llength $engine_spefs] files, not 6"
+  }
+  foreach spef $engine_spefs {
+    if {![file isfile $spef]} {
+      error "flat: no engine parasitics '$spef'"
+    }
+  }
+  puts "flat: each engine's own parasitics: $engine_spefs"
+}
+foreach engine $engines spef $engine_spefs {
+  read_spef -path $engine $spef
 }
 
 # Outputs that drive no load (unused carries, SRAM read bits) have no wire
