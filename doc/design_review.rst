@@ -741,12 +741,14 @@ D5 above with them.
      - Flat timing across the levels missed at SS, first by 2.2 ps at the
        ``m_axis_res_tready`` ports, later by 33.3 ps with the east end
        late.
-     - The clock tree of row C2. The port paths meet. One adder path inside
-       the accumulator, between two of its gated branches, misses by
-       4.5 ps and stands in the pending list after four builds of the tree
-       and two ECO variants.
-     - ``make tni6-flat-timing`` (run record "The east end of the tni6
-       clock tree"); release run of 2.0: -4.5 ps at one endpoint, pending
+     - The clock tree of row C2, after which the port paths met and one
+       adder path inside the accumulator, between two of its gated
+       branches, missed by 4.5 ps. The ECO round then swaps to SLVT the
+       slowest cells of each setup path left under 10 ps at SS (9 cells,
+       same footprint, no wire moved).
+     - ``make tni6-flat-timing`` (run records "The east end of the tni6
+       clock tree" and "The last setup misses of tni6"): +12.0 ps at SS;
+       second release run of 2.0: met at every mode and corner, +12.0 ps at SS
    * - C5
      - medium
      - Six engine mutants and three top mutants survived, because the
@@ -769,6 +771,9 @@ D5 above with them.
        from a run, and the coupling of the top's M6 wires into the engines'
        M5 is in neither level's extraction.
      - Density from a trial route at 0.78 and 0.85, decap from the top's
-       switched capacitance; coupling listed as a known limit.
-     - run record "Placement density of the top"; physical document,
-       section "Decap, density and coupling at the top"
+       switched capacitance, and the coupling measured with each engine
+       extracted under the top's wires: 1.8 ps of setup at SS, 0.1 ps of
+       hold at FF.
+     - run records "Placement density of the top" and "Coupling of the
+       top's wires into the engines" (``make tni6-coupling``); physical
+       document, section "Decap, density and coupling at the top"

@@ -447,8 +447,9 @@ static drop and the power of 181.3 mW are those of 1.1, so the shares under
 Open items
 ----------
 
-The pending list in ``signoff/pending`` is empty, and the README gives the
-state of sign-off. The items below concern integration.
+The pending list in ``signoff/pending`` holds two 'tool:' rows for the
+``rtl`` check of sign-off 1.6d on this ECO (the README's section "Release
+2.0", known limits), and the README gives the state of sign-off. The items below concern integration.
 
 * The SRAMs are the kit's abstract models. Their timing is a typical view
   only, their clock arrival rests on the 40 and 70 ps internal delay model,
@@ -683,13 +684,11 @@ read back by the open tools, and both Liberty comparisons above.
 Derivative open items
 ~~~~~~~~~~~~~~~~~~~~~
 
-* Flat timing of both levels misses by 4.5 ps at SS on one path inside the
-  accumulator (``u_accum.term[2]`` into ``u_accum.fill_sums[759]``), while
-  sign-off's timing of the top passes with +7.4 ps. The path lies inside
-  the block, so the SoC's timing is not concerned, but the block's own
-  check stands in its pending list.
-* The coupling of the top's M6 wires into the engines' M5 wires is in
-  neither level's extraction and was not measured.
+* The coupling of the top's wires into the engines' wires is in neither
+  level's extraction. Measured once with the engines extracted under the
+  top's wires (``make tni6-coupling``), it took 1.8 ps of the block's setup
+  slack at SS and 0.1 ps of hold at FF, the top's wires taken as grounded
+  (run record "Coupling of the top's wires into the engines").
 * The SRAMs are the kit's abstract models, with typical timing only and
   estimated power. Figures that rest on them are estimates, and DRC and LVS
   see them as black boxes.

@@ -872,6 +872,19 @@ and routes with no violation. After its ECO round the flow's own timing
 gives +1.5 ps of setup slack at SS and +5.7 ps of hold slack at FF (run
 record "First pass of the six-engine top").
 
+The top's ECO round (``derivative/top/eco.tcl``) works as the flat block's:
+hold at FF judged with FF alone before and after, then repair of limits,
+setup and hold with both corners loaded, without moving unchanged cells.
+After its detailed route it swaps cells to SLVT while any setup path at SS
+lies under 10 ps in its own timing: on the worst such path, the cell with
+the largest stage delay goes to its SLVT twin, which has the same footprint
+and pins, so that no wire moves. Registers keep their Vt. The 10 ps covers
+the spread between this session's extraction and those of sign-off and the
+flat timing, which read the worst paths 3 to 15 ps apart. The top's flow
+keeps SLVT otherwise for the clock tree. On the layout of commit 560d24b
+the step swapped 9 cells and took the round's setup slack from -7.6 to
++11.8 ps (run record "The last setup misses of tni6").
+
 Outlines
 ~~~~~~~~
 
@@ -1456,9 +1469,11 @@ for all six engines, over up to 145 um. Its nets keep at least 133.4 ps of
 setup slack at SS, far from the worst paths, so the register is not
 replicated. The tightest crossings are the reset paths through an engine's
 AND gate into the correlator and the accumulator, at 41.2 and 46.8 ps. The
-flat timing's remaining miss, 4.5 ps at SS, is inside the accumulator
-(``u_accum.term[2]`` into ``u_accum.fill_sums[759]``), between two of its
-gated clock branches, and stands in the pending list.
+flat timing's last miss, 4.5 ps at SS inside the accumulator
+(``u_accum.term[2]`` into ``u_accum.fill_sums[759]``, between two of its
+gated clock branches), was closed by the ECO round's SLVT swaps (section
+"Stages of both levels"); the block's worst flat setup path is now
+``m_axis_res_tready`` into ``u_res_out.out_data[58]`` at +12.0 ps.
 
 In ``shift`` every engine port has 4 ns, as the top's own ports do. The
 engine keeps 6 ps of hold margin at its ports, with a minimum input delay
