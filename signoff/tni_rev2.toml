@@ -2,6 +2,13 @@
 # The design is the patched copy that 'make eco-src' writes under the build
 # folder. Give '-D build=PATH' when BUILD is not build.
 include = ["signoff/tni.limits.toml", "signoff/tni.bumps.toml"]
+# In whole runs on a loaded machine the rtl check of this 88,000-cell block
+# read the RTL by its optimised path and proved with a conflict limit of 100
+# instead of 3,000, and left the engines' clock gate copies without a
+# partner; alone it read the written RTL and passed. Every time-out of
+# sign-off's tools is three times its default, so that load does not cut
+# the proof short (run record "Release 1.2's rtl check under load").
+patience = 3
 design = "$build/eco/src/design.json"
 
 [vars]
