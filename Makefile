@@ -115,24 +115,49 @@ signoff-early:
 	signoff run signoff/tni.toml --early $(EARLY_INPUT) --out $(BUILD)/signoff-early
 
 
-# Every result from a clean checkout. Since release 1.2 the block is the
-# release 1.1 layout with the metal-only ECO of register revision 2, so the
-# run rebuilds the base and the ECO and gives the sign-off command the ECO's
-# configuration, then runs the own checks on the ECO (scan shift with its
+# Every result from a clean checkout, in independent parts that run side by
+# side, each with its own log under $(SIGNOFF_LOG_DIR) and its core counts
+# pinned by its own flows. Part rev2 is release 1.2: since then the block is
+# the release 1.1 layout with the metal-only ECO of register revision 2, so
+# it rebuilds the base and the ECO, gives the sign-off command the ECO's
+# configuration, and runs the own checks on the ECO (scan shift with its
 # order, control outputs after reset on the patched RTL and its synthesized
-# netlist, layout ratios) and its clock report. The six-engine derivative's
-# two levels follow ('make signoff-tni6'). 'make signoff-base' does the same
-# for the base layout with its own configuration. Every part runs, and any
-# failure fails the whole.
+# netlist, layout ratios) and its clock report. Part tni6 is the six-engine
+# derivative's two levels ('make signoff-tni6'). 'make signoff-base' does the
+# same as rev2 for the base layout with its own configuration. Every part
+# runs to its end, and any failure fails the whole.
 SIGNOFF_DIR := $(BUILD)/signoff/tni
 SIGNOFF_ECO_DIR := $(BUILD)/signoff/tni_rev2
+SIGNOFF_LOG_DIR := $(BUILD)/signoff/logs
 SIGNOFF_CORES ?= 4
+SIGNOFF_PARTS ?= rev2 tni6
 # --release for the release run, --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-base
+.PHONY: signoff signoff-rev2 signoff-base
 
-signoff: final
+signoff:
+	@rm -f $(SIGNOFF_LOG_DIR)/*.result
+	@mkdir -p $(SIGNOFF_LOG_DIR); \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "signoff: part $$part started, log $(SIGNOFF_LOG_DIR)/$$part.log"; \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory signoff-$$part > $(SIGNOFF_LOG_DIR)/$$part.log 2>&1; \
+	    then result=pass; else result=FAIL; fi; \
+	    echo "$$result $$(( $$(date +%s) - start ))" > $(SIGNOFF_LOG_DIR)/$$part.result ) & \
+	done; \
+	wait; \
+	status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	  grep -h -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' $(SIGNOFF_LOG_DIR)/$$part.log; \
+	  if [ -f $(SIGNOFF_LOG_DIR)/$$part.result ]; then read -r result seconds < $(SIGNOFF_LOG_DIR)/$$part.result; \
+	  else result="not run"; seconds=0; fi; \
+	  echo "signoff: part $$part $$result in $$seconds s"; \
+	  [ "$$result" = pass ] || status=1; \
+	done; \
+	exit $$status
+
+signoff-rev2: final
 	@status=0; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	signoff run signoff/tni_rev2.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
@@ -142,7 +167,6 @@ signoff: final
 	  XPROP_NETLIST=$(ECO_SYNTH_NETLIST) XPROP_RTL="$(eco_rtl_files)" \
 	  RATIOS_DEF=$(ECO_FINAL).def || status=1; \
 	$(MAKE) --no-print-directory eco-clock-report || status=1; \
-	$(MAKE) --no-print-directory signoff-tni6 || status=1; \
 	exit $$status
 
 signoff-base: final

@@ -119,23 +119,48 @@ tni6-equiv: $(TNI6_PLACED_NETLIST)
 tni6-equiv-routed: $(TNI6_PLACED_NETLIST) $(TNI6_DIR)/pnr/6_final.v
 	$(call equivalence_gates,$(TNI6_EQUIV_DIR)/routed,$<,$(TNI6_DIR)/pnr/6_final.v,tni,$(realpath $(ENGINE_DIR)/views/tni_engine_ss.lib))
 
-# Sign-off of the derivative: the engine's layout and views and its run
-# first, since the top's check of levels reads that run, then the top's
-# layout and run, then our own checks across the levels (flat timing, the
-# clock report over both levels, the scan shift through all 16 chains) and
-# the reset check on the copy, the proofs of the mutants that change no
-# result, and the hand-off views read back. Every part runs, and any failure fails the
-# whole.
+# The layouts of release 2.0. Both levels' final DEFs must match the
+# checksums recorded at the release, so that CI can leave sign-off's layout
+# groups to make signoff. A recorded checksum is replaced only with
+# TNI6_RELEASE_RENEW=1.
+TNI6_RELEASE_CHECKSUM := derivative/release-2.0.sha256
+TNI6_RELEASE_DEFS := tni_engine/pnr/6_final.def tni6/pnr/6_final.def
+TNI6_RELEASE_RENEW ?= 0
+
+.PHONY: tni6-release-check tni6-release-checksum
+
+tni6-release-checksum: $(addprefix $(BUILD)/,$(TNI6_RELEASE_DEFS))
+	@if [ -e $(TNI6_RELEASE_CHECKSUM) ] && [ "$(TNI6_RELEASE_RENEW)" != 1 ]; then \
+	  echo "tni6: $(TNI6_RELEASE_CHECKSUM) already records the release, and only TNI6_RELEASE_RENEW=1 replaces it  FAIL"; exit 1; fi
+	cd $(BUILD) && sha256sum $(TNI6_RELEASE_DEFS) > $(CURDIR)/$(TNI6_RELEASE_CHECKSUM)
+	cat $(TNI6_RELEASE_CHECKSUM)
+
+tni6-release-check: $(addprefix $(BUILD)/,$(TNI6_RELEASE_DEFS)) $(TNI6_RELEASE_CHECKSUM)
+	@cd $(BUILD) && sha256sum --check $(CURDIR)/$(TNI6_RELEASE_CHECKSUM) || { \
+	  echo "tni6: the final DEFs are not the layouts of release 2.0 in $(TNI6_RELEASE_CHECKSUM)  FAIL"; exit 1; }
+
+# Sign-off of the derivative: the engine's layout and views first, then its
+# sign-off run beside the top's layout, since the top's check of levels
+# reads that run, then the top's run, then our own checks across the levels
+# (flat timing, the clock report over both levels, the scan shift through
+# all 16 chains) and the reset check on the copy, the proofs of the mutants
+# that change no result, and the hand-off views read back. Every part runs,
+# and any failure fails the whole.
+TNI6_SIGNOFF_LOG := $(BUILD)/signoff/logs/tni_engine.log
+
 .PHONY: signoff-tni6
 
 signoff-tni6:
 	@status=0; \
 	$(MAKE) --no-print-directory tni6-src $(TNI6_DESIGNS)/tni6.json $(TNI6_DESIGNS)/tni_engine.json \
 	  engine-final engine-views || status=1; \
+	mkdir -p $(dir $(TNI6_SIGNOFF_LOG)); \
 	signoff run signoff/tni_engine.toml $(tni6_signoff_vars) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
-	  --out $(BUILD)/signoff/tni_engine || status=1; \
+	  --out $(BUILD)/signoff/tni_engine > $(TNI6_SIGNOFF_LOG) 2>&1 & engine_run=$$!; \
 	$(MAKE) --no-print-directory engine-clock-report || status=1; \
 	$(MAKE) --no-print-directory tni6-final || status=1; \
+	wait $$engine_run || status=1; \
+	cat $(TNI6_SIGNOFF_LOG); \
 	signoff run signoff/tni6.toml $(tni6_signoff_vars) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
 	  --out $(BUILD)/signoff/tni6 || status=1; \
 	$(MAKE) --no-print-directory tni6-checks || status=1; \
