@@ -16,23 +16,23 @@ $(TNI6_DESIGNS)/%.json: designs/%.json
 
 .PHONY: tni6-bench engine-bench tni6-xprop
 
-tni6-bench: $(TNI6_SRC)/.applied $(TNI6_DESIGNS)/tni6.json
-	signoff run signoff/tni6.toml $(tni6_signoff_vars) -j $(TNI6_SIGNOFF_CORES) \
+tni6-bench: $(TNI6_SRC)/.applied $(TNI6_DESIGNS)/$(TNI6_LEVEL).json
+	signoff run signoff/$(TNI6_LEVEL).toml $(tni6_signoff_vars) -j $(TNI6_SIGNOFF_CORES) \
 	  --only lock,design,bench,coverage,mutants --out $(TNI6_DIR)/signoff-bench
 
-engine-bench: $(TNI6_SRC)/.applied $(TNI6_DESIGNS)/tni_engine.json
-	signoff run signoff/tni_engine.toml $(tni6_signoff_vars) -j $(TNI6_SIGNOFF_CORES) \
-	  --only lock,design,bench --out $(BUILD)/tni_engine/signoff-bench
+engine-bench: $(TNI6_SRC)/.applied $(TNI6_DESIGNS)/$(ENGINE_LEVEL).json
+	signoff run signoff/$(ENGINE_LEVEL).toml $(tni6_signoff_vars) -j $(TNI6_SIGNOFF_CORES) \
+	  --only lock,design,bench --out $(ENGINE_DIR)/signoff-bench
 
 # Control outputs after reset from an unknown start, as check-xprop does,
 # on the copy's RTL and on the top's synthesized netlist. That netlist keeps
 # the engine as a black box, so the engine's own netlist goes beside it. The
 # netlists are prerequisites, so a changed copy synthesizes them again first.
 TNI6_XPROP_DIR := $(TNI6_DIR)/checks/xprop
-TNI6_XPROP_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('$(TNI6_DESIGNS)/tni6.json'))['files']))")
+TNI6_XPROP_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('$(TNI6_DESIGNS)/$(TNI6_LEVEL).json'))['files']))")
 TNI6_XPROP_NETLISTS ?= $(TNI6_DIR)/synth/tni.v $(ENGINE_DIR)/synth/tni_engine.v
 
-tni6-xprop: $(TNI6_SRC)/.applied $(TNI6_DESIGNS)/tni6.json $(VT_MODELS) tests/xprop/tni_xprop_tb.sv $(TNI6_XPROP_NETLISTS)
+tni6-xprop: $(TNI6_SRC)/.applied $(TNI6_DESIGNS)/$(TNI6_LEVEL).json $(VT_MODELS) tests/xprop/tni_xprop_tb.sv $(TNI6_XPROP_NETLISTS)
 	mkdir -p $(TNI6_XPROP_DIR)
 	set -o pipefail; $(SIMULATE_SEEDED) $(call sim_top,tni_xprop_tb) $(sort $(wildcard $(TNI6_SRC)/tb/macros/*.sv)) \
 	  $(TNI6_XPROP_RTL) tests/xprop/tni_xprop_tb.sv +period_ns=$(XPROP_PERIOD) +label=RTL 2>&1 \

@@ -3,7 +3,7 @@
 # ratios of each level and of the block. They take both layouts as they
 # stand and never start a layout step themselves, and a missing input fails.
 
-TNI6_CHECKS_DIR ?= $(BUILD)/tni6/checks
+TNI6_CHECKS_DIR ?= $(TNI6_DIR)/checks
 TNI6_FINAL_DEF ?= $(TNI6_DIR)/pnr/6_final.def
 TNI6_SCAN_ORDER ?= $(TNI6_DIR)/pnr/6_final_scan_chains.txt
 ENGINE_VIEWS ?= $(ENGINE_DIR)/views
@@ -17,6 +17,7 @@ FLAT_TOP_NETLIST := $(FLAT_VIEWS)/tni6.v
 flat_top_spef = $(FLAT_VIEWS)/tni6_$(1).spef
 FLAT_DIR := $(TNI6_CHECKS_DIR)/flat
 FLAT_MODES := func shift
+flat_sdc = $(if $(filter shift,$(1)),$(SHIFT_SDC),$(FUNC_SDC))
 FLAT_CORNERS := ss tt ff
 CLOCK6_DIR := $(TNI6_CHECKS_DIR)/clock
 CLOCK6_CORNERS := ss ff
@@ -69,11 +70,12 @@ tni6-flat-views:
 tni6-flat-timing: tni6-flat-views
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
-	for mode in $(FLAT_MODES); do \
+	for pair in $(foreach mode,$(FLAT_MODES),$(mode):$(call flat_sdc,$(mode))); do \
+	  mode=$${pair%%:*}; \
 	  for corner in $(FLAT_CORNERS); do \
 	    session=$(FLAT_DIR)/$${mode}_$$corner; \
 	    rm -f $$session.rpt $$session.paths; \
-	    $(call flat_env,$$corner) FLAT_MODE=$$mode FLAT_SDC=constraints/$$mode.sdc \
+	    $(call flat_env,$$corner) FLAT_MODE=$$mode FLAT_SDC=$${pair#*:} \
 	      FLAT_REPORT=$$session.rpt FLAT_PATHS=$$session.paths \
 	      $(PNR) derivative/checks/flat_timing.tcl > $$session.log 2>&1 \
 	      || { status=1; rm -f $$session.rpt; grep -h -E '^(Error|\[ERROR)' $$session.log | head -n 5; }; \
@@ -165,7 +167,7 @@ tni6-coupling: tni6-flat-views derivative/checks/top_wires.py derivative/checks/
 	      $(PNR) derivative/checks/coupling.tcl > $(COUPLING_DIR)/engine$${index}_$$corner.log 2>&1 \
 	      || { tail -n 20 $(COUPLING_DIR)/engine$${index}_$$corner.log; exit 1; }; \
 	  done; \
-	  $(call flat_env,$$corner) FLAT_MODE=func FLAT_SDC=constraints/func.sdc \
+	  $(call flat_env,$$corner) FLAT_MODE=func FLAT_SDC=$(FUNC_SDC) \
 	    FLAT_ENGINE_SPEFS="$(call coupling_spefs,$$corner)" \
 	    FLAT_REPORT=$(COUPLING_DIR)/func_$$corner.rpt FLAT_PATHS=$(COUPLING_DIR)/func_$$corner.paths \
 	    $(PNR) derivative/checks/flat_timing.tcl > $(COUPLING_DIR)/func_$$corner.log 2>&1 \

@@ -9,10 +9,14 @@ TNI6_PATCHES := eco/rev2-rtl.patch eco/rev2-bench.patch derivative/engines6.patc
 TNI6_BASE := $(shell find rtl tb tests model -type f -not -name '*.pyc')
 TNI6_ENGINES := 6
 
+# sign-off levels: design files, configurations and sign-off folders
+TNI6_LEVEL ?= tni6
+ENGINE_LEVEL ?= tni_engine
+
 ENGINE_DIR ?= $(BUILD)/tni_engine
 ENGINE_MODULES := tni_pkg tni_rf_128x64 tni_clock_gate tni_engine_pkg \
   tni_engine_mult tni_engine_mac tni_engine_rsqrt tni_engine_seq tni_engine
-tni6_rtl_files = $(patsubst build/%,$(BUILD)/%,$(shell python3 -c "import json;print(' '.join(json.load(open('designs/tni6.json'))['files']))"))
+tni6_rtl_files = $(patsubst build/%,$(BUILD)/%,$(shell python3 -c "import json;print(' '.join(json.load(open('designs/$(TNI6_LEVEL).json'))['files']))"))
 engine_rtl_files = $(foreach module,$(ENGINE_MODULES),$(TNI6_SRC)/rtl/$(module).sv)
 
 ENGINE_FUNC_SDC := constraints/engine_func.sdc
@@ -71,7 +75,7 @@ tni6-synth: $(TNI6_DIR)/synth/tni.v
 
 $(TNI6_DIR)/synth/tni.v: $(TNI6_DIR)/synth.done ;
 
-$(TNI6_DIR)/synth.done: $(tni6_rtl_files) designs/tni6.json $(FUNC_SDC) $(SYNTH_SCRIPT)
+$(TNI6_DIR)/synth.done: $(tni6_rtl_files) designs/$(TNI6_LEVEL).json $(FUNC_SDC) $(SYNTH_SCRIPT)
 	rm -rf $(TNI6_DIR)/synth-new
 	mkdir -p $(TNI6_DIR)/synth-new
 	$(call synthesize_level,$(TNI6_DIR)/synth-new,tni,$(TNI6_ENGINES),$(tni6_rtl_files),$(FUNC_SDC),tni_engine,)
@@ -130,14 +134,14 @@ tni6-equiv-routed: $(TNI6_PLACED_NETLIST) $(TNI6_DIR)/pnr/6_final.v
 
 signoff-tni6:
 	@status=0; \
-	$(MAKE) --no-print-directory tni6-src $(TNI6_DESIGNS)/tni6.json $(TNI6_DESIGNS)/tni_engine.json \
+	$(MAKE) --no-print-directory tni6-src $(TNI6_DESIGNS)/$(TNI6_LEVEL).json $(TNI6_DESIGNS)/$(ENGINE_LEVEL).json \
 	  engine-final engine-views || status=1; \
-	signoff run signoff/tni_engine.toml $(tni6_signoff_vars) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
-	  --out $(BUILD)/signoff/tni_engine || status=1; \
+	signoff run signoff/$(ENGINE_LEVEL).toml $(tni6_signoff_vars) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/$(ENGINE_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory engine-clock-report || status=1; \
 	$(MAKE) --no-print-directory tni6-final || status=1; \
-	signoff run signoff/tni6.toml $(tni6_signoff_vars) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
-	  --out $(BUILD)/signoff/tni6 || status=1; \
+	signoff run signoff/$(TNI6_LEVEL).toml $(tni6_signoff_vars) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	  --out $(BUILD)/signoff/$(TNI6_LEVEL) || status=1; \
 	$(MAKE) --no-print-directory tni6-checks || status=1; \
 	$(MAKE) --no-print-directory tni6-xprop || status=1; \
 	$(MAKE) --no-print-directory tni6-formal || status=1; \

@@ -149,4 +149,4 @@ engine-clock-report: derivative/engine/clock_report.tcl
 # stitched
 ENGINE_EARLY_OUT ?= $(ENGINE_DIR)/signoff-early
 engine-early: $(ENGINE_PNR)/2_place.def
-	signoff run signoff/tni_engine.toml -D build=$(BUILD) --early $< --out $(ENGINE_EARLY_OUT)
+	signoff run signoff/$(ENGINE_LEVEL).toml -D build=$(BUILD) --early $< --out $(ENGINE_EARLY_OUT)

@@ -174,22 +174,23 @@ tni6-check-floorplan: $(TNI6_PNR)/2_place.odb derivative/top/check_floorplan.py
 # Bump feed points of the drop analysis, from the floorplan's power grid;
 # the copy in signoff/ is committed so that the configuration reads alone.
 tni6-bumps: $(TNI6_PNR)/1_floorplan.odb
-	cp $(TNI6_PNR)/power_sources.toml signoff/tni6.bumps.toml
+	cp $(TNI6_PNR)/power_sources.toml signoff/$(TNI6_LEVEL).bumps.toml
 
 # sign-off's early checks on the placed DEF
 TNI6_EARLY_DIR ?= $(TNI6_DIR)/signoff-early
 tni6-early: $(TNI6_PNR)/2_place.def
-	signoff run signoff/tni6.toml -D build=$(BUILD) --early $< --out $(TNI6_EARLY_DIR)
+	signoff run signoff/$(TNI6_LEVEL).toml -D build=$(BUILD) --early $< --out $(TNI6_EARLY_DIR)
 
 # Picture with the engines marked, from the final DEF where it exists and
 # else from the placed one. It is taken as it stands.
+TNI6_PICTURE_PNG ?= doc/tni6_layout.png
 TNI6_PICTURE_DEF ?= $(firstword $(wildcard $(TNI6_PNR)/6_final.def $(TNI6_PNR)/2_place.def))
 tni6-picture: derivative/top/picture.tcl
 	@test -n "$(TNI6_PICTURE_DEF)" || { echo "tni6 picture: no DEF in $(TNI6_PNR)"; exit 1; }
 	rm -f $(TNI6_PNR)/layout_large.png
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TNI6_PICTURE_DEF) LAYOUT_PNG=$(TNI6_PNR)/layout_large.png \
 	  ENGINE_LEF=$(TNI6_ENGINE)/tni_engine.lef $(OPENROAD) -gui derivative/top/picture.tcl
-	convert $(TNI6_PNR)/layout_large.png -resize 1000x -colors 32 PNG8:doc/tni6_layout.png
+	convert $(TNI6_PNR)/layout_large.png -resize 1000x -colors 32 PNG8:$(TNI6_PICTURE_PNG)
 
 # Insertion and skew of the top by domain, SRAM group and engine pin, one
 # corner a session. The clock report over both levels is tni6-clock-report.
