@@ -65,6 +65,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include eco/layout.mk
 -include derivative/derivative.mk
+-include grade/grade.mk
 
 .PHONY: all synth equiv equiv-routed bumps signoff-bench signoff-early lock clean-synth
 
