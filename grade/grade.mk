@@ -23,9 +23,9 @@ grade_make = $(MAKE) --no-print-directory $(GRADE_VARIABLES)
 
 GRADE_TOP_STEPS := src synth floorplan place cts route droute eco final early check-floorplan \
   trial-route picture bumps top-clock-report engine-views equiv equiv-routed bench xprop \
-  checks flat-views flat-timing clock-report scan ratios coupling formal
+  checks flat-views flat-timing clock-report scan ratios coupling formal paths
 GRADE_ENGINE_STEPS := synth floorplan place cts route final views lef clock-report early \
-  equiv equiv-routed bench
+  equiv equiv-routed bench paths
 GRADE_TARGETS := $(addprefix tni6_1200-,$(GRADE_TOP_STEPS)) $(addprefix engine_1200-,$(GRADE_ENGINE_STEPS))
 
 .PHONY: $(GRADE_TARGETS) signoff-tni6_1200 handoff-tni6_1200 grade
@@ -46,3 +46,42 @@ handoff-tni6_1200:
 # make grade GOALS=build/tni6_1200/pnr/2_place.v
 grade:
 	+$(grade_make) $(GOALS)
+
+# Worst setup path to every endpoint of a placed level at SS, grouped by
+# class. The placement is taken as it stands.
+ENGINE_PATHS_REPORT := $(ENGINE_DIR)/pnr/reports/2_place_paths.rpt
+TNI6_PATHS_REPORT := $(TNI6_DIR)/pnr/reports/2_place_paths.rpt
+
+.PHONY: engine-paths tni6-paths
+
+engine-paths: private PNR_THREADS = 4
+engine-paths: grade/paths.tcl grade/path_classes.py
+	@test -f $(ENGINE_DIR)/pnr/2_place.odb || { echo "engine paths: no $(ENGINE_DIR)/pnr/2_place.odb  FAIL"; exit 1; }
+	rm -f $(ENGINE_PATHS_REPORT)
+	PATHS_LEVEL=engine PATHS_REPORT=$(ENGINE_PATHS_REPORT) $(ENGINE_RUN) grade/paths.tcl \
+	  > $(ENGINE_DIR)/pnr/logs/2_place_paths.log 2>&1 || { tail -n 20 $(ENGINE_DIR)/pnr/logs/2_place_paths.log; exit 1; }
+	python3 grade/path_classes.py --level engine --report $(ENGINE_LEVEL)=$(ENGINE_PATHS_REPORT) \
+	  --out $(ENGINE_DIR)/pnr/reports/2_place_classes.txt
+
+tni6-paths: private PNR_THREADS = $(TNI6_THREADS)
+tni6-paths: grade/paths.tcl grade/path_classes.py
+	@test -f $(TNI6_PNR)/2_place.odb || { echo "tni6 paths: no $(TNI6_PNR)/2_place.odb  FAIL"; exit 1; }
+	rm -f $(TNI6_PATHS_REPORT)
+	set -o pipefail; $(tni6_env) PATHS_LEVEL=top PATHS_REPORT=$(TNI6_PATHS_REPORT) $(PNR) grade/paths.tcl \
+	  > $(TNI6_PNR)/logs/2_place_paths.log 2>&1 || { tail -n 20 $(TNI6_PNR)/logs/2_place_paths.log; exit 1; }
+	python3 grade/path_classes.py --level top --report $(TNI6_LEVEL)=$(TNI6_PATHS_REPORT) \
+	  --out $(TNI6_PNR)/reports/2_place_classes.txt
+
+# The grade's classes beside the reference's, release 2.0's netlists placed
+# by the same scripts at 0.952 ns ('make engine-paths tni6-paths'), from the
+# reports as they stand
+GRADE_CLASSES_DIR := $(GRADE_DIR)/classes
+
+.PHONY: grade-classes
+grade-classes: grade/path_classes.py
+	mkdir -p $(GRADE_CLASSES_DIR)
+	python3 grade/path_classes.py --level engine --report tni_engine_1200=$(GRADE_ENGINE_DIR)/pnr/reports/2_place_paths.rpt \
+	  --report tni_engine=$(BUILD)/tni_engine/pnr/reports/2_place_paths.rpt --out $(GRADE_CLASSES_DIR)/engine.txt
+	python3 grade/path_classes.py --level top --report tni6_1200=$(GRADE_DIR)/pnr/reports/2_place_paths.rpt \
+	  --report tni6=$(BUILD)/tni6/pnr/reports/2_place_paths.rpt --out $(GRADE_CLASSES_DIR)/top.txt
+	cat $(GRADE_CLASSES_DIR)/engine.txt $(GRADE_CLASSES_DIR)/top.txt > $(GRADE_CLASSES_DIR)/classes.txt

@@ -51,3 +51,7 @@ tni6-density-085,2026-12-22,289ce82,6,trial route,,-109.5,-1090.2,,1645,,60842,2
 tni6-ratios,2026-12-22,def1bfe,6,layout ratios,59586,,,,,,60842,2026-12-22-tni6-ratios.rst
 release-2.0,2026-12-22,e60a086,6,release,59586,7.4,0,3.9,0,0,60842,2026-12-22-release-2.0.rst
 release-2.0-b,2026-12-23,560d24b,6,release,59586,22.9,0,3.9,0,0,60842,2026-12-23-release-2.0.rst
+grade-trial-engine,2026-12-23,6a26c6b,6,placement,14087,-86.8,-258.0,7.4,,,3891.1,2026-12-23-grade-trial.rst
+grade-trial-tni6,2026-12-23,6a26c6b,6,placement,55899,-152.8,-2549.1,,,,60842.3,2026-12-23-grade-trial.rst
+grade-reference-engine,2026-12-23,6a26c6b,6,placement,13511,36.5,0.0,7.1,,,3891.1,2026-12-23-grade-trial.rst
+grade-reference-tni6,2026-12-23,6a26c6b,6,placement,56032,-170.7,-2930.4,,,,60842.3,2026-12-23-grade-trial.rst
