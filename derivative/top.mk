@@ -63,11 +63,14 @@ $(TNI6_PNR)/1_floorplan.odb: derivative/top/floorplan.tcl derivative/top/pdn.tcl
 	$(call tni6_run,,floorplan.tcl,1_floorplan)
 	test -f $@
 
+# A grade may give the placement a Tcl file of placement groups. Without
+# one the stage runs exactly as before.
+TNI6_PLACE_GROUPS ?=
 $(TNI6_PNR)/2_place.odb: private PNR_THREADS = $(TNI6_THREADS)
 $(TNI6_PNR)/2_place.odb: $(TNI6_PNR)/1_floorplan.odb derivative/top/place.tcl derivative/top/scan.tcl \
-    flow/scan.tcl $(TNI6_SCRIPTS) $(TNI6_ENGINE)/tni_engine_ss.lib $(TNI6_ENGINE)/tni_engine.v
+    flow/scan.tcl $(TNI6_SCRIPTS) $(TNI6_ENGINE)/tni_engine_ss.lib $(TNI6_ENGINE)/tni_engine.v $(TNI6_PLACE_GROUPS)
 	rm -f $@
-	$(call tni6_run,,place.tcl,2_place)
+	$(call tni6_run,$(if $(TNI6_PLACE_GROUPS),PLACE_GROUPS=$(TNI6_PLACE_GROUPS)),place.tcl,2_place)
 	test -f $@
 
 # The tree is built in one session and balanced in the next, as in the flat

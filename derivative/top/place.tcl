@@ -8,6 +8,11 @@ load_stage 1_floorplan
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_route_layer-$max_route_layer
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 
+# placement groups of a grade, where make names a file of them
+if {[info exists ::env(PLACE_GROUPS)] && $::env(PLACE_GROUPS) ne ""} {
+  source $::env(PLACE_GROUPS)
+}
+
 # first placement, for the chain order
 global_placement -timing_driven -density $place_density
 
