@@ -8,16 +8,18 @@ GRADE_ENGINE_DIR := $(BUILD)/tni_engine_1200
 GRADE_PATCHES := $(sort $(wildcard grade/[0-9][0-9]-*.patch))
 
 # Every grade target is the derivative's own target in a make of its own,
-# with the grade's folders, copy, constraints and sign-off levels. The shift
-# constraints hold nothing that depends on the functional period, so both
-# levels keep release 2.0's. The hand-off's pessimistic bound is the setup
-# uncertainty of clk.
+# with the grade's folders, copy, constraints, sign-off levels and the
+# placement groups of the top's port stages. The shift constraints hold
+# nothing that depends on the functional period, so both levels keep
+# release 2.0's. The hand-off's pessimistic bound is the setup uncertainty
+# of clk.
 GRADE_VARIABLES = TNI6_DIR=$(GRADE_DIR) ENGINE_DIR=$(GRADE_ENGINE_DIR) \
   "TNI6_PATCHES=$(TNI6_PATCHES) $(GRADE_PATCHES)" \
   FUNC_SDC=constraints/func_1200.sdc ENGINE_FUNC_SDC=constraints/engine_func_1200.sdc \
   TNI6_LEVEL=tni6_1200 ENGINE_LEVEL=tni_engine_1200 \
   H6_DIR=$(BUILD)/handoff-tni6_1200 H6_WORK=$(BUILD)/handoff-tni6_1200-work H6_PESSIMISTIC_PS=24.99 \
-  TNI6_PICTURE_PNG=doc/tni6_1200_layout.png XPROP_PERIOD=$(GRADE_PERIOD)
+  TNI6_PICTURE_PNG=doc/tni6_1200_layout.png XPROP_PERIOD=$(GRADE_PERIOD) \
+  TNI6_PLACE_GROUPS=grade/place_groups.tcl
 GRADE_PERIOD = $(shell python3 -c "import json; print(json.load(open('designs/tni6_1200.json'))['clocks'][0]['period_ns'])")
 grade_make = $(MAKE) --no-print-directory $(GRADE_VARIABLES)
 
