@@ -55,12 +55,15 @@ tni6-droute: $(TNI6_PNR)/5_droute.odb
 tni6-eco: $(TNI6_PNR)/5_eco.odb
 tni6-final: $(TNI6_PNR)/6_final.def $(TNI6_PNR)/6_final.gds
 
+# A grade may give the floorplan a Tcl file of pin positions. Without one
+# the pins are placed as before.
+TNI6_PIN_PLACEMENT ?=
 $(TNI6_PNR)/1_floorplan.odb: private PNR_THREADS = $(TNI6_THREADS)
 $(TNI6_PNR)/1_floorplan.odb: derivative/top/floorplan.tcl derivative/top/pdn.tcl flow/scan.tcl \
-    $(TNI6_SCRIPTS) $(TNI6_NETLIST) $(FUNC_SDC) $(TNI6_ENGINE)/tni_engine.lef
+    $(TNI6_SCRIPTS) $(TNI6_NETLIST) $(FUNC_SDC) $(TNI6_ENGINE)/tni_engine.lef $(TNI6_PIN_PLACEMENT)
 	mkdir -p $(TNI6_PNR)/logs
 	rm -f $@
-	$(call tni6_run,,floorplan.tcl,1_floorplan)
+	$(call tni6_run,$(if $(TNI6_PIN_PLACEMENT),PIN_PLACEMENT=$(TNI6_PIN_PLACEMENT)),floorplan.tcl,1_floorplan)
 	test -f $@
 
 # A grade may give the placement a Tcl file of placement groups. Without

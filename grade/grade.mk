@@ -19,7 +19,7 @@ GRADE_VARIABLES = TNI6_DIR=$(GRADE_DIR) ENGINE_DIR=$(GRADE_ENGINE_DIR) \
   TNI6_LEVEL=tni6_1200 ENGINE_LEVEL=tni_engine_1200 \
   H6_DIR=$(BUILD)/handoff-tni6_1200 H6_WORK=$(BUILD)/handoff-tni6_1200-work H6_PESSIMISTIC_PS=24.99 \
   TNI6_PICTURE_PNG=doc/tni6_1200_layout.png XPROP_PERIOD=$(GRADE_PERIOD) \
-  TNI6_PLACE_GROUPS=grade/place_groups.tcl
+  TNI6_PLACE_GROUPS=grade/place_groups.tcl TNI6_PIN_PLACEMENT=grade/tni6_pins.tcl
 GRADE_PERIOD = $(shell python3 -c "import json; print(json.load(open('designs/tni6_1200.json'))['clocks'][0]['period_ns'])")
 grade_make = $(MAKE) --no-print-directory $(GRADE_VARIABLES)
 
@@ -87,3 +87,10 @@ grade-classes: grade/path_classes.py
 	python3 grade/path_classes.py --level top --report tni6_1200=$(GRADE_DIR)/pnr/reports/2_place_paths.rpt \
 	  --report tni6=$(BUILD)/tni6/pnr/reports/2_place_paths.rpt --out $(GRADE_CLASSES_DIR)/top.txt
 	cat $(GRADE_CLASSES_DIR)/engine.txt $(GRADE_CLASSES_DIR)/top.txt > $(GRADE_CLASSES_DIR)/classes.txt
+
+# Release 2.0's pin positions, which the grade keeps so that it drops into
+# 2.0's place. The file is committed, and this writes it again from 2.0's
+# floorplan.
+.PHONY: grade-pins
+grade-pins: $(TNI6_DIR)/pnr/1_floorplan.def grade/pins_from_def.py
+	python3 grade/pins_from_def.py --def $< --out grade/tni6_pins.tcl

@@ -356,13 +356,19 @@ foreach inst $placed_macros {
     lappend excludes -exclude top:$left-$right
   }
 }
-set half [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports s_axis_re_*] -region left:*
-set_io_pin_constraint -pin_names [get_ports m_axis_res_*] -region right:*
-set_io_pin_constraint -pin_names [get_ports {s_axil_* ctl_phase}] -region top:0-$half
-set_io_pin_constraint -pin_names [get_ports {rst_n scan_en test_mode}] -region bottom:0-$engine_west
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance 1.0 {*}$excludes
+# A grade that must drop into release 2.0's place names that release's pin
+# positions (PIN_PLACEMENT), which replace the placer's choice.
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+  source $::env(PIN_PLACEMENT)
+} else {
+  set half [expr {$die_width / 2}]
+  set_io_pin_constraint -pin_names [get_ports s_axis_re_*] -region left:*
+  set_io_pin_constraint -pin_names [get_ports m_axis_res_*] -region right:*
+  set_io_pin_constraint -pin_names [get_ports {s_axil_* ctl_phase}] -region top:0-$half
+  set_io_pin_constraint -pin_names [get_ports {rst_n scan_en test_mode}] -region bottom:0-$engine_west
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance 1.0 {*}$excludes
+}
 
 # scan flops, before the grid so they join it
 scan_swap
