@@ -55,3 +55,4 @@ grade-trial-engine,2026-12-23,6a26c6b,6,placement,14087,-86.8,-258.0,7.4,,,3891.
 grade-trial-tni6,2026-12-23,6a26c6b,6,placement,55899,-152.8,-2549.1,,,,60842.3,2026-12-23-grade-trial.rst
 grade-reference-engine,2026-12-23,6a26c6b,6,placement,13511,36.5,0.0,7.1,,,3891.1,2026-12-23-grade-trial.rst
 grade-reference-tni6,2026-12-23,6a26c6b,6,placement,56032,-170.7,-2930.4,,,,60842.3,2026-12-23-grade-trial.rst
+grade-rank-tni6,2026-12-23,1a2d41f,6,placement,56434,-101.1,-1318.1,,,,60842.3,2026-12-23-grade-rank.rst
