@@ -57,3 +57,5 @@ grade-reference-engine,2026-12-23,6a26c6b,6,placement,13511,36.5,0.0,7.1,,,3891.
 grade-reference-tni6,2026-12-23,6a26c6b,6,placement,56032,-170.7,-2930.4,,,,60842.3,2026-12-23-grade-trial.rst
 grade-groups-tni6,2026-12-23,a4cb222,6,placement,55915,-88.2,-2520.9,,,,60842.3,2026-12-23-grade-groups.rst
 grade-rank-tni6,2026-12-23,1a2d41f,6,placement,56434,-101.1,-1318.1,,,,60842.3,2026-12-23-grade-rank.rst
+rev2-rtl-load,2026-12-23,7cc630f,3,signoff,,,,,,,,2026-12-23-rev2-rtl-load.rst
+make-signoff-parts,2026-12-23,7cc630f,6,release,59586,22.9,0,3.9,0,0,60842,2026-12-23-make-signoff.rst
