@@ -17,6 +17,10 @@ set group_utilization 0.55
 # and the pins' edge.
 set port_channel 2.16
 
+# A tall stretch would give a fence narrower than a few scan flops, which
+# the legalizer cannot fill across its rows.
+set fence_min_width 5.0
+
 proc cell_area {insts} {
   set area 0.0
   foreach inst $insts {
@@ -65,14 +69,16 @@ proc edge_stretch {side ready pattern} {
   return [list $low $high [lindex $pins 0] [lindex $pins end] [llength $pins]]
 }
 
-# An exclusive fence along the stage's pins on that stretch, a channel in
-# from the edge and as wide as the cells need
+# An exclusive fence over the whole stretch, between the macros that bound
+# it, a channel in from the edge and as wide as the cells need. Release
+# 2.0's pins leave short stretches between the C/I buffers, so the fence
+# takes the stretch's height rather than that of its pins.
 proc port_fence {name side ready pattern insts} {
   lassign [edge_stretch $side $ready $pattern] low high first last count
-  set bottom [expr {$::core_bottom + ceil((max($low, $first - 2 * $::row_height) - $::core_bottom) / $::row_height - 1e-6) * $::row_height}]
-  set top [expr {$::core_bottom + floor((min($high, $last + 2 * $::row_height) - $::core_bottom) / $::row_height + 1e-6) * $::row_height}]
+  set bottom [expr {$::core_bottom + ceil(($low - $::core_bottom) / $::row_height - 1e-6) * $::row_height}]
+  set top [expr {$::core_bottom + floor(($high - $::core_bottom) / $::row_height + 1e-6) * $::row_height}]
   set area [cell_area $insts]
-  set width [expr {ceil($area / $::group_utilization / ($top - $bottom) / $::site_width) * $::site_width}]
+  set width [expr {ceil(max($area / $::group_utilization / ($top - $bottom), $::fence_min_width) / $::site_width) * $::site_width}]
   if {$side eq "west"} {
     set left [expr {$::core_left + $::port_channel}]
     set right [expr {$left + $width}]
