@@ -5,16 +5,16 @@ The faster grade at 1.2 GHz takes release 2.0's sources with RTL patches of
 its own, applied in name order after 2.0's patches. This run made the first
 three and tested them on a copy of the derivative's sources:
 
-===============================  ==============  ===================================================
-patch                            unit            change
-===============================  ==============  ===================================================
-``grade/01-engine-reset.patch``  ``tni_engine``  ``rec_ready``, ``rec_free`` and ``res_valid`` gated
-                                                 with ``rst_q``, ``rst`` registered at the pin
+===============================  ===============  ===================================================
+patch                            unit             change
+===============================  ===============  ===================================================
+``grade/01-engine-reset.patch``  ``tni_engine``   ``rec_ready``, ``rec_free`` and ``res_valid`` gated
+                                                  with ``rst_q``, ``rst`` registered at the pin
 ``grade/02-result-stage.patch``  ``tni_res_out``  a skid register beside the output register, and
-                                                 ``m_axis_res_tready`` only in the load select
-``grade/03-re-input.patch``      ``tni_re_in``   ``tready_q`` with ``tvalid`` and ``tuser`` as its
-                                                 last selects
-===============================  ==============  ===================================================
+                                                  ``m_axis_res_tready`` only in the load select
+``grade/03-re-input.patch``      ``tni_re_in``    ``tready_q`` with ``tvalid`` and ``tuser`` as its
+                                                  last selects
+===============================  ===============  ===================================================
 
 The copy was made with ``make TNI6_DIR=build/g123 TNI6_PATCHES="eco/rev2-rtl.patch
 eco/rev2-bench.patch derivative/engines6.patch derivative/reset-sync.patch
@@ -41,13 +41,13 @@ budget (300 ps), the gate and the output budget (500 ps) do not fit in the
 808 ps that the shorter period leaves. The synthesized engine shows it at
 its ports::
 
-   300.0  300.0 v input external delay
-     9.6  309.6 v rst (in)
-    12.2  321.8 ^ _4762_/Y (INVx4_ASAP7_75t_L)
-    27.7  349.5 ^ _4767_/Y (AND2x4_ASAP7_75t_L)
-          349.5   data arrival time
-          308.0   data required time
-          -41.5   slack (VIOLATED)
+          300.0  300.0 v input external delay
+       2    9.6  309.6 v rst (in)
+       3   12.2  321.8 ^ _4762_/Y (INVx4_ASAP7_75t_L)
+       1   27.7  349.5 ^ _4767_/Y (AND2x4_ASAP7_75t_L)
+                 349.5   data arrival time
+                 308.0   data required time
+                 -41.5   slack (VIOLATED)
 
 The engine now registers ``rst`` in ``rst_q`` and gates the three outputs
 with it. Every register inside still resets on ``rst`` itself, as before,
@@ -105,8 +105,8 @@ outputs in every cycle. Under backpressure the new stage was never behind
 that lands behind a stall no longer has to be requested again.
 
 =========================  ===============  =================  ================
-tready                     cycles, 2.0      cycles, grade      largest lead,
-                           (seeds 1 to 3)   (seeds 1 to 3)     beats
+tready                     cycles, 2.0      cycles, grade      most beats
+                           (seeds 1 to 3)   (seeds 1 to 3)     ahead of 2.0
 =========================  ===============  =================  ================
 always high                1,290            1,290              0
 high 3 cycles in 4         1,836 to 1,859   1,738 to 1,780     56
@@ -158,16 +158,16 @@ top: cells, registers, area                      50,538, 11,126, 21,087.9 um2  5
 The areas include the SRAMs. The engine's cells grow by 12.4 um2 (0.5%),
 and the top gains the skid register's 67 flops. The new tready path reads::
 
-   500.0  500.0 ^ input external delay
-     5.3  505.3 ^ m_axis_res_tready (in)
-    14.1  519.0 ^ u_res_out._1294_/Y (NOR2x1_ASAP7_75t_R)
-    68.6  587.6 ^ u_res_out._1752_/Y (OR2x4_ASAP7_75t_L)
-    56.1  643.7 ^ u_res_out._1812_/Y (AO32x1_ASAP7_75t_R)
-          643.7   data arrival time
+          500.0  500.0 v input external delay
+       2    4.9  504.9 v m_axis_res_tready (in)
+       1   14.1  519.0 ^ u_res_out._1294_/Y (NOR2x1_ASAP7_75t_R)
+      66   68.6  587.6 ^ u_res_out._1752_/Y (OR2x4_ASAP7_75t_L)
+       1   56.1  643.7 ^ u_res_out._1812_/Y (AO32x1_ASAP7_75t_R)
+                 643.7   data arrival time
 
-The first gate forms ``out_free``, the second combines it with the prepared
-load and drives the 66 output registers, and the AO32 is each register's
-select. That second net is the one that the placement group at the east pins
+The first gate forms ``out_free`` (inverted), the second combines it with
+the prepared load and drives 66 loads, and the
+AO32 is each register's select. That second net is the one that the placement group at the east pins
 must buffer on its own. Without wires these figures say nothing about the
 flat paths, which the trial placement at 0.833 ns has to show.
 
@@ -214,9 +214,10 @@ output of the top. The engine's directed bench would catch it. Mutants 92,
 The unit tests of the three units passed on the copy's RTL in the
 simulator with seed 1: the engine with stall 0 and 30, the result output
 (13 packets complete, 2 aborted) and the RE input (70,827 checks, and 3,325
-in its shared cases), the same figures as on 2.0's copy. ``make
+in the cases of tests/cases), the same figures as on 2.0's copy. ``make
 tni6-xprop`` passed on the copy's RTL and on the netlists synthesized at
-0.833 ns, with all 13 control outputs known after reset in both. ``make
+0.833 ns, with all 11 control outputs known in every one of the 400 cycles after
+reset in both. ``make
 tni6-formal`` passed its three proofs on the copy.
 
 What failed
@@ -242,8 +243,8 @@ its synthesized netlist has no timed path from ``rst`` to an output. It
 is the engine's only flop with an asynchronous set, which the engine's scan
 stitching does not handle, so it was not taken. The choice between that,
 keeping ``rst`` beside ``rst_q`` with a written timing exception, and a
-changed check in the bench stays open, and patch 01 stays as the plan gives
-it.
+changed check in the bench stays open, and patch 01 is kept as described
+above.
 
 Not run
 -------
