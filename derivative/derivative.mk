@@ -5,7 +5,7 @@
 TNI6_DIR := $(BUILD)/tni6
 TNI6_SRC := $(TNI6_DIR)/src
 TNI6_PATCHES := eco/rev2-rtl.patch eco/rev2-bench.patch derivative/engines6.patch \
-  derivative/reset-sync.patch derivative/bench6.patch
+  derivative/reset-sync.patch derivative/bench6.patch derivative/bench6-last-word.patch
 TNI6_BASE := $(shell find rtl tb tests model -type f -not -name '*.pyc')
 TNI6_ENGINES := 6
 
