@@ -41,6 +41,7 @@
     "top": "tni_tb",
     "files": [
       "build/tni6_1200/src/tb/tni_tb_pkg.sv",
+      "build/tni6_1200/src/tests/cases/last_word.sv",
       "build/tni6_1200/src/tb/tni_tb_stream_check.sv",
       "build/tni6_1200/src/tb/tni_tb_axil_check.sv",
       "build/tni6_1200/src/tb/tni_tb.sv"
@@ -58,7 +59,7 @@
       "+test=ci",
       "+test=windows1",
       "+test=framing",
-      "+test=pbch",
+      "+test=pbch +then=last_word",
       "+test=hard_reset",
       "+test=soft_reset",
       "+test=soft_pending",

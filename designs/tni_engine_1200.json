@@ -41,6 +41,7 @@
       "build/tni6_1200/src/rtl/tni_res_out.sv",
       "build/tni6_1200/src/rtl/tni.sv",
       "build/tni6_1200/src/tb/tni_tb_pkg.sv",
+      "build/tni6_1200/src/tests/cases/last_word.sv",
       "build/tni6_1200/src/tb/tni_tb_stream_check.sv",
       "build/tni6_1200/src/tb/tni_tb_axil_check.sv",
       "build/tni6_1200/src/tb/tni_tb.sv"
