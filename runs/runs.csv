@@ -51,3 +51,4 @@ tni6-density-085,2026-12-22,289ce82,6,trial route,,-109.5,-1090.2,,1645,,60842,2
 tni6-ratios,2026-12-22,def1bfe,6,layout ratios,59586,,,,,,60842,2026-12-22-tni6-ratios.rst
 release-2.0,2026-12-22,e60a086,6,release,59586,7.4,0,3.9,0,0,60842,2026-12-22-release-2.0.rst
 release-2.0-b,2026-12-23,560d24b,6,release,59586,22.9,0,3.9,0,0,60842,2026-12-23-release-2.0.rst
+tni6-mutant-94,2026-12-23,83b3d4a,6,bench,,,,,,,,2026-12-23-tni6-mutant-94.rst
