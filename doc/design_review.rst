@@ -756,7 +756,9 @@ D5 above with them.
      - A directed bench at the engine's own ports and proofs of the three
        that change no result. The top's mutant 94 survives.
      - sign-off ``mutants`` at both levels and ``make tni6-formal`` (run
-       record "Surviving mutants of the derivative"); release run of 2.0: 30 of 30 and 17 of 20 at the top; the engine bench counts only outside ``--release``
+       record "Surviving mutants of the derivative"); release run of 2.0: 30 of 30 and 17 of 20 at the top; the engine bench counts only outside ``--release``;
+       mutant 94 killed later by the top-level case ``last_word``, 18 of 20
+       (run record "Mutant 94 at the top")
    * - C6
      - low
      - One correlator register drives the record bus to all six engines,
@@ -777,3 +779,113 @@ D5 above with them.
      - run records "Placement density of the top" and "Coupling of the
        top's wires into the engines" (``make tni6-coupling``); physical
        document, section "Decap, density and coupling at the top"
+
+Findings after release 2.0
+--------------------------
+
+These came from runs after the release of 2.0, not from a review of the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - medium
+     - Release 1.2's ``rtl`` check fails in whole runs on a loaded machine
+       and passes alone, on the same inputs: it gives up on the proof of
+       the written RTL and falls back to an optimised reading that merges
+       the engines' clock gates.
+     - ``patience = 3`` in release 1.2's configuration. It did not change
+       the verdict under load, so one 'tool:' row, ``tni_rev2:rtl``, stands
+       with the evidence and the ECO's equivalence proofs stand in.
+     - run record "Release 1.2's rtl check under load"; one make signoff
+       from a clean checkout, 4 of 6 items with the multiplier
+   * - A2
+     - medium
+     - The top's mutant 94 survived, and the record held without proof that
+       the top's ports cannot reach its case.
+     - A directed case of the top-level testbench in a new patch
+       (``derivative/bench6-last-word.patch``): a gap of 1,209 cycles before
+       tile 16 of an 18-tile window puts engine 4's last record word behind
+       its own matrix write.
+     - sign-off ``mutants`` at ``tni6``: 30 of 30, 18 of 20 (run record
+       "Mutant 94 at the top")
+   * - A3
+     - low
+     - CI took 2,400 s, set by the top's route and sign-off's layout groups
+       on it, with two more levels to come.
+     - Release 2.0's final DEFs are checked against their release checksums
+       in CI, and sign-off's layout groups on those frozen levels run in
+       ``make signoff``. The grade's chains run beside 2.0's.
+     - run record "CI of the faster grade's first pass"
+   * - A4
+     - low
+     - ``make signoff`` ran its parts one after the other (2 h 11 min).
+     - Its parts run side by side with their own logs, and each failure
+       fails the whole.
+     - run record "One make signoff from a clean checkout", 1 h 51 min
+
+Faster grade at 1.2 GHz (release 2.1)
+-------------------------------------
+
+The plan's section on the faster grade was reviewed once before it was
+built, by a reviewer who saw the requirements, the plan, the grade's draft
+limits and release 2.0's documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - ``rst`` reached ``rec_ready``, ``rec_free`` and ``res_valid`` through
+       one AND gate in the engine, and no split of the 300 ps and 500 ps
+       budgets fits the 808 ps left at 0.833 ns (trial placement, -86.8 ps
+       at the engine's ports).
+     - ``grade/01-engine-reset.patch`` registers ``rst`` at the pin and
+       gates the three outputs with it, so no path from ``rst`` to an
+       output remains. The locked directed engine bench wants the outputs
+       low at the first edge of reset, which a registered reset cannot
+       meet, and its groups stand in ``signoff/pending``.
+     - the top bench's hard and soft resets (run record "Reset and result
+       stage of the faster grade"); engine sign-off at ``tni_engine_1200``,
+       setup +15.9 ps (run record "First pass of the faster grade"); flat
+       timing not run yet
+   * - G2
+     - high
+     - ``m_axis_res_tready`` into ``u_res_out.out_data[58]`` comes to about
+       -103 ps at 0.833 ns.
+     - A skid register, so that tready only selects what the 66 output
+       registers load (``grade/02-result-stage.patch``), and fences at the
+       east and west pins (``grade/place_groups.tcl``).
+     - trial placement's port classes (run record "Port stages of the
+       faster grade"), result stage +24.1 ps; flat timing not run yet
+   * - G3
+     - medium
+     - A placement gate of 42 ps against the final figure fails 2.0's own
+       design at its own clock.
+     - The reference is 2.0's netlists placed with the grade's scripts at
+       0.952 ns, class by class.
+     - run record "Trial placements of the faster grade" (engine -86.8
+       against +36.5 ps, top -152.8 against -170.7 ps); the first pass
+       placed at -42.1 ps
+   * - G4
+     - medium
+     - The engine's band within 63% +- 2 is narrow, and the east end's gap
+       before the C/I buffers could fall below the 8 um pin channel.
+     - The width condition and the floorplan rules run on the trial
+       netlists, and the C/I buffers move west where it fails.
+     - floorplan check of ``tni6_1200`` on the trial netlists, 42 of 42
+       (engine 64.4%, top 62.9%), so release 2.0's outlines and pins stay;
+       not yet run on frozen netlists
