@@ -89,8 +89,12 @@ M2, and every one inside the engines' channel between x 210 and 260 um and
 y 70 and 95 um, the mouth of engines 1 and 4. The extraction refuses a
 layout with shorts (RCX-0577), so the flow stopped there. The layout
 picture of the placed top (``doc/tni6_1200_layout.png``, engines marked)
-shows that channel filled edge to edge with the correlator's and
-accumulator's cells.
+shows that channel filled edge to edge with cells. Counted from the placed
+DEFs in the window x 200 to 265 um, y 77 to 98 um, the grade places 3,666
+cells there against 2.0's 2,961: 1,936 of the accumulator (1,632), 991
+buffers (800), 205 of the RE input (26) and 188 of the register file (61).
+The cell density over the whole channel rose from 45% to 50%, so the extra
+demand is mostly wire between units that now meet in the channel.
 
 What failed or was not run
 --------------------------
