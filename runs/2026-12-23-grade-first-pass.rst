@@ -96,6 +96,12 @@ buffers (800), 205 of the RE input (26) and 188 of the register file (61).
 The cell density over the whole channel rose from 45% to 50%, so the extra
 demand is mostly wire between units that now meet in the channel.
 
+A partial blockage over the whole channel at 35% of cells (the channel's
+cells held 50%) was tried once in a scratch worktree, to be judged at global
+route. The placer refused it before it began (GPL-0301, 102.9% in the
+top-level region), since it counts the blocked share of the channel as
+taken. It is not in the project.
+
 What failed or was not run
 --------------------------
 
