@@ -102,6 +102,25 @@ route. The placer refused it before it began (GPL-0301, 102.9% in the
 top-level region), since it counts the blocked share of the channel as
 taken. It is not in the project.
 
+A second trial in the same scratch worktree left out both port fences and
+kept 2.0's pins, and was judged at the trial's global route:
+
+=================================  ==============  ==============  ==============
+figure                             release 2.0     grade, fences   grade, none
+=================================  ==============  ==============  ==============
+placed ``clk`` WNS / TNS at SS                     -42.1 /         -83.2 /
+                                                   -304.7 ps       -7,027.4 ps
+first global route overflow        1,836 tracks    8,158 tracks    3,121 tracks
+tightest area                      116%            142%            121%
+overflow after repair              10,993 tracks   18,059 tracks   8,383 tracks
+global route WNS at SS                             -266.0 ps       -210.7 ps
+=================================  ==============  ==============  ==============
+
+So the fences, as they stand with release 2.0's pins, cause most of the
+channel's extra demand, while they buy about 40 ps of placed slack. The
+next pass must give up or reshape them before its detailed route; this
+pass did not run a detailed route without them.
+
 What failed or was not run
 --------------------------
 
