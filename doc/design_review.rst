@@ -75,8 +75,9 @@ First review
        buffer's one write port, stretching a tile to 1,063 cycles.
      - The engine owns the write port first; the record's last stage beside
        each engine holds its word (at most 107 correlator cycles a tile).
-     - bench run ``workload`` (346 cycles a tile at 3 engines, 1,038 of
-       1,056); assertion in the engine's RTL
+     - bench run ``workload`` (349.3 cycles a tile at 3 engines over whole
+       rounds, 1,048 of 1,056, run record "Six-engine derivative: bench,
+       coverage and mutants on the copy"); assertion in the engine's RTL
    * - R8
      - high
      - A bump fed at one point on a 50 um grid gave 2.7% drop from the SRAMs

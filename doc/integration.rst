@@ -11,16 +11,18 @@ M8 and M9 carry its power straps, which the LEF gives as supply pins. The top
 level routes no signals over the block and feeds it from micro-bumps on its
 M9.
 
-The block holds 22 SRAMs and about 103,000 cells after routing, taps
-included, with three solver engines (``CONFIG.ENGINES`` reads 3). The 1,160
-spare cells of release 1.1 are counted apart, since they serve no function
-until a fix in metal uses them. A tile of 32 input beats then
-takes about 346 cycles on average (bench run ``workload``), and a source that
-sends faster sees backpressure once the input buffer's 16 tiles are full. The
-function and the registers are in the Poggibonsix-TNI specification and the
-Poggibonsix-TNI interface. This document covers what the top level needs to
-place, connect, time and power the block. The README says whether the block
-is signed off, and "Open items" below lists what the block has not checked.
+The block holds 22 SRAMs and about 103,000 cells after routing, taps included,
+with three solver engines (``CONFIG.ENGINES`` reads 3). The 1,160 spare cells
+of release 1.1 are counted apart, since they serve no function until a fix in
+metal uses them. A tile of 32 input beats then takes 349.3 cycles on average
+over whole rounds of the three engines (bench run ``workload``, run record
+"Six-engine derivative: bench, coverage and mutants on the copy"), and a
+source that sends faster sees backpressure once the input buffer's 16 tiles
+are full. The function and the registers are in the Poggibonsix-TNI
+specification and the Poggibonsix-TNI interface. This document covers what the
+top level needs to place, connect, time and power the block. The README says
+whether the block is signed off, and "Open items" below lists what the block
+has not checked.
 
 Pins
 ----
@@ -154,8 +156,9 @@ Resets
 a two-flop synchronizer on ``clk`` asserts at once and releases on a clock
 edge, and every other register takes a synchronous reset from it. The top
 level can drive ``rst_n`` from any source. ``clk`` must run while it is low,
-because the synchronous resets need clock edges. The testbench holds it low
-for at least 8 ``clk`` cycles, and shorter pulses were not tested.
+because the synchronous resets need clock edges. ``rst_n`` must stay low
+over at least one rising edge of ``clk``. The testbench holds it low for at
+least 8 ``clk`` cycles.
 
 Software can also write ``CTRL.SOFT_RESET``, which resets the ``clk``
 domain's processing for 4 ``clk`` cycles and keeps the register file's

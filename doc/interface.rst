@@ -67,11 +67,12 @@ RE stream
 
 A beat is taken when ``tvalid`` and ``tready`` are both high. ``tready`` is
 low during either reset, while the next beat would start a tile and all 16
-tile slots of the input buffer are in use, and while the next beat would start
-a window (the input is seeking, or the previous window is complete) and the
-window queue is full. A tile's slot is taken by its first beat, so the beats
-of the tile that fills the buffer are still accepted. ``tready`` may be high
-with ``tvalid`` low. Beats dropped while seeking are taken (``tready`` high) and
+tile slots of the input buffer are in use (while the input seeks, the next
+beat counts as a tile's first), and while the next beat would start a window
+(the input is seeking, or the previous window is complete) and the window
+queue is full. A tile's slot is taken by its first beat, so the beats of the
+tile that fills the buffer are still accepted. ``tready`` may be high with
+``tvalid`` low. Beats dropped while seeking are taken (``tready`` high) and
 discarded, and each sets ``STATUS.DROPPED``.
 
 Result stream
@@ -87,14 +88,15 @@ AXI4-Lite
 At most one write and one read are in progress. A write is accepted on the
 first ``ctl_clk`` edge that sees both ``awvalid`` and ``wvalid`` high: the
 register changes on that edge, ``awready`` and ``wready`` then rise together
-for one cycle to complete the handshake, and ``bvalid`` follows. The next write
-can be accepted from the ``ctl_clk`` edge after the one that takes
-``bvalid``. Reads alike, with ``arready`` and then ``rvalid``. ``wstrb``
-selects the bytes written, so ``CTRL`` and ``STATUS`` act only when
-``wstrb[0]`` is set. Addresses are byte addresses of 32-bit registers; bits
-[1:0] are ignored. An address with no register
-returns ``SLVERR`` (``2'b10``) and reads as 0. Every other access returns
-``OKAY``, a write to ``ID`` or ``CONFIG`` included, which changes nothing.
+for one cycle to complete the handshake, and ``bvalid`` rises on the
+``ctl_clk`` edge that completes it. The next write can be accepted from the
+``ctl_clk`` edge after the one that takes ``bvalid``. Reads alike, with
+``arready`` for one cycle and ``rvalid`` rising on the ``ctl_clk`` edge that
+completes it. ``wstrb`` selects the bytes written, so ``CTRL`` and ``STATUS``
+act only when ``wstrb[0]`` is set. Addresses are byte addresses of 32-bit
+registers; bits [1:0] are ignored. An address with no register returns
+``SLVERR`` (``2'b10``) and reads as 0. Every other access returns ``OKAY``, a
+write to ``ID`` or ``CONFIG`` included, which changes nothing.
 
 When a read and a write of the same register are accepted on the same
 ``ctl_clk`` edge, the read returns the value from before the write.
@@ -116,7 +118,8 @@ address     name              access  fields
                                       act as 24,576
 0x018       ``SEQ``           RW      ``[1:0] KIND`` (0 LTE CRS, 1 NR SSS, 2 NR PBCH DMRS, 3 acts as 0),
                                       ``[4] NCP`` (LTE: 1 normal, 0 extended cyclic prefix),
-                                      ``[12:8] NS`` (LTE slot 0 to 19), ``[19:16] L`` (LTE symbol 0 to 13),
+                                      ``[12:8] NS`` (LTE slot 0 to 19; other values enter ``c_init`` as written),
+                                      ``[19:16] L`` (LTE symbol 0 to 13; other values enter ``c_init`` as written),
                                       ``[26:24] ISSB`` (NR SS block index 0 to 7)
 0x01C       ``PILOTS``        RW      ``[8:0] COUNT`` (pilot REs an occurrence, 1 to 256; 0 and values above 256 act as 256),
                                       ``[23:16] START`` (first sequence index)
@@ -137,17 +140,20 @@ the beat without ``tuser`` that follows a complete window, which sets
 ``STATUS.FRAMING`` as well and starts a new search. A beat that belongs to a
 window never sets it, even one with a misplaced ``tuser`` or ``tlast``. Like
 ``FRAMING``, it is cleared only by a hard reset or by writing 1 to it with
-``wstrb[0]`` set. A soft reset keeps it. A soft reset can cut short the
-event of a beat taken just before it, for ``FRAMING`` and ``DROPPED`` alike.
-A beat taken on the ``clk`` edge at which the input enters the soft reset
-sets neither bit, and one taken on the edge before sets its bit only if the
-``clk`` edge after the reset begins is a ``ctl_clk`` edge.
+``wstrb[0]`` set. A soft reset keeps it. A soft reset can cut short the event
+of a beat taken just before it, for ``FRAMING`` and ``DROPPED`` alike. The
+input enters the soft reset on the ``clk`` edge after the ``ctl_clk`` edge
+that accepts the ``SOFT_RESET`` write. A beat taken on the ``clk`` edge at
+which the input enters the soft reset sets neither bit, and one taken on the
+edge before sets its bit only if the ``clk`` edge after the reset begins is a
+``ctl_clk`` edge.
 
 ``STATUS.QUEUE_FULL`` reads 1 while all four window queue entries are in use.
-``STATUS.RESETTING`` reads 1 from a ``SOFT_RESET`` write until the ``clk``
-domain, the output included, has left its soft reset. A soft reset that sends
-an abort beat sets ``STATUS.ABORTED`` no later than ``RESETTING`` clears, so
-one read never shows both clear after such a reset.
+``STATUS.RESETTING`` reads 1 from the first ``ctl_clk`` edge after a
+``SOFT_RESET`` write until the ``clk`` domain, the output included, has left
+its soft reset, and 0 from the third ``clk`` edge after that. A soft reset
+that sends an abort beat sets ``STATUS.ABORTED`` no later than ``RESETTING``
+clears, so one read never shows both clear after such a reset.
 
 This map is register revision 2. Revision 1, the design as first released,
 differs in two places only: ``ID`` reads 0x544E4901, and ``STATUS[2]`` reads

@@ -65,11 +65,12 @@ therefore never sees a mix of old and new settings.
 
 Every accepted ``tuser`` beat copies the committed set into a four-entry
 window queue. Windows are numbered from 0 at reset, and window ``n`` takes
-entry ``n mod 4``. A tuser beat is held off (``s_axis_re_tready`` low while it is
-the next beat) while the queue is full. Every tile carries the number of its
-queue entry, and each unit reads its own window's entry, so up to four windows
-can be in flight with different settings. A ``tuser`` beat accepted on the
-same clk edge that a commit lands takes the previous committed set.
+entry ``n mod 4``. A beat that would start a window is held off
+(``s_axis_re_tready`` low) while the queue is full. Every tile carries the
+number of its queue entry, and each unit reads its own window's entry, so up
+to four windows can be in flight with different settings. A ``tuser`` beat
+accepted on the same clk edge that a commit lands takes the previous committed
+set.
 
 A queue entry is needed only until the correlator has sent the record of the
 window's last tile. The diagonal loading, the window's first and last tile
@@ -399,10 +400,11 @@ then fills the other set, waiting if the ranker still holds it.
 Ranker and C/I mapper
 ---------------------
 
-At window close the ranker picks the 8 largest wideband sums, with ties going
-to the lower cell index. Then for every tile of the window, in order, it reads
-the three accumulator words and writes one 64-bit word of C/I values into the
-C/I buffer: rank ``r``'s value is at bits ``[8 r + 7 : 8 r]``.
+At window close the ranker picks the 8 largest wideband sums, rank 0 the
+largest, with ties going to the lower cell index. Then for every tile of the
+window, in order, it reads the three accumulator words and writes one 64-bit
+word of C/I values into the C/I buffer: rank ``r``'s value is at bits
+``[8 r + 7 : 8 r]``.
 
 The C/I value of cell ``k`` in a tile is ``10 log10(E_k / (E_tot - E_k))`` in
 steps of 0.5 dB, as a signed byte from -128 (-64 dB) to 127 (+63.5 dB).
@@ -439,8 +441,9 @@ beat        contents
 ==========  =================================================================
 0           ``[15:0]`` window number (from 0 after a hard or soft reset, modulo 2^16),
             ``[24:16]`` tile count, ``[63:48]`` ``0x544E``, the rest zero
-1           ``[4 r + 3 : 4 r]`` cell index of rank ``r``, ``r`` from 0 to 7
-2 to 9      wideband sum of rank ``beat - 2`` in ``[47:0]``
+1           ``[4 r + 3 : 4 r]`` cell index of rank ``r``, ``r`` from 0 to 7,
+            the rest zero
+2 to 9      wideband sum of rank ``beat - 2`` in ``[47:0]``, the rest zero
 10 onwards  one C/I word per tile
 ==========  =================================================================
 
@@ -510,7 +513,8 @@ therefore:
 2. then, if the packet is still open (its first beat has been offered and no
    beat with ``tlast`` has been taken),
    sends one abort beat, ``tdata`` all ones with ``tlast`` set, and sets
-   ``STATUS.ABORTED`` when it is taken;
+   ``STATUS.ABORTED`` on the first ``ctl_clk`` edge after the ``clk`` edge
+   that takes it;
 3. and only then resets. With no packet open it resets at once.
 
 Until the output has reset it offers nothing new, and the ranker waits for it.
