@@ -176,7 +176,7 @@ write and read of one register on one edge     the read returns the old value
 input writer and correlator on one bank pair   the writer wins; the correlator waits a cycle
 regenerator and correlator on one pilot SRAM   the correlator wins; the regenerator waits a cycle
 correlator record and engine result writes     the engine wins; the record's last stage holds its word
-tuser beat and a full window queue             the beat waits (``tready`` low) until an entry is released
+a window's first beat and a full window queue  the beat waits (``tready`` low) until an entry is released
 soft reset and a pending result beat           the beat stays as it is until taken; then an abort beat if the
                                                packet is open (specification, soft reset of the output)
 =============================================  ==============================================================
