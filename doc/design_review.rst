@@ -803,10 +803,12 @@ plan.
        the written RTL and falls back to an optimised reading that merges
        the engines' clock gates.
      - ``patience = 3`` in release 1.2's configuration. It did not change
-       the verdict under load, so one 'tool:' row, ``tni_rev2:rtl``, stands
-       with the evidence and the ECO's equivalence proofs stand in.
+       the verdict under load. A whole run with nothing else on its machine
+       passed 7 of 7 items, so the 'tool:' row ``tni_rev2:rtl`` was taken
+       out, and the README asks for a machine of its own.
      - run record "Release 1.2's rtl check under load"; one make signoff
-       from a clean checkout, 4 of 6 items with the multiplier
+       from a clean checkout, 4 of 6 items with the multiplier; run record
+       "Release 1.2's rtl check in a whole run again", 7 of 7 items
    * - A2
      - medium
      - The top's mutant 94 survived, and the record held without proof that

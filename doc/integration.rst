@@ -450,9 +450,11 @@ static drop and the power of 181.3 mW are those of 1.1, so the shares under
 Open items
 ----------
 
-The pending list in ``signoff/pending`` holds two 'tool:' rows for the
-``rtl`` check of sign-off 1.6d on this ECO (the README's section "Release
-2.0", known limits), and the README gives the state of sign-off. The items below concern integration.
+The pending list in ``signoff/pending`` holds no row for this block. The
+``rtl`` check of sign-off 1.6d on this ECO failed in whole runs on a loaded
+machine and passed on a machine of its own (the README's section "Release
+2.0", known limits), and the README gives the state of sign-off. The items
+below concern integration.
 
 * The SRAMs are the kit's abstract models. Their timing is a typical view
   only, their clock arrival rests on the 40 and 70 ps internal delay model,

@@ -63,3 +63,4 @@ tni6-mutant-94,2026-12-23,83b3d4a,6,bench,,,,,,,,2026-12-23-tni6-mutant-94.rst
 grade-pass1-engine,2026-12-23,88e2ab3,6,signoff,13629,15.9,0,13.1,0,0,3891.1,2026-12-23-grade-first-pass.rst
 grade-pass1-tni6,2026-12-23,e3a986a,6,trial-route,,-102.2,,,8158,112,60842.3,2026-12-23-grade-first-pass.rst
 ci-grade,2026-12-23,9b5aab1,6,ci,,,,,,,,2026-12-23-ci-grade.rst
+make-signoff-rtl-again,2026-12-23,e6c9b47,6,release,59586,22.9,0,3.9,0,0,60842,2026-12-23-rev2-rtl-again.rst
